@@ -139,14 +139,21 @@ $(BANK_REPORTS)/final_summary.txt: $(BANK_RESULTS)/6_final.gds flow/common/repor
 		RUN_LOG_NAME_STEM=final_report REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef REPORT_STAGE=final \
 		REPORT_PROPAGATED=1 IMAGE_MODULES="$(BANK_IMAGE_MODULES)" QT_QPA_PLATFORM=offscreen
 
-# Timing ECO on the routed bank, in a work folder of its own. It reruns
-# only when the routed bank, its parasitics or the ECO's own files change.
+# Timing ECO on the routed bank, in a work folder of its own and in two
+# rounds of the same script. The first gives the macros their own clock
+# buffers, which moves the clock of the registers beside them, so the
+# second repairs timing again on the first round's extracted parasitics.
+# A round reruns only when its source or the ECO's own files change.
 .PHONY: bank-eco
 BANK_ECO_CONFIG := flow/scu_bank/eco.mk
+BANK_ECO_INPUTS := $(BANK_BASE) $(BANK_ECO_CONFIG) flow/scu_bank/eco.tcl
 BANK_ECO_WORK := $(BANK_WORK)/eco
-BANK_ECO_RESULTS := $(BANK_ECO_WORK)/results/asap7/scu_bank/base
-BANK_ECO_REPORTS := $(BANK_ECO_WORK)/reports/asap7/scu_bank/base
 BANK_ECO_STAMPS := $(BANK_ECO_WORK)/stamps
+BANK_ECO_ROUND = $(BANK_ECO_WORK)/results/asap7/scu_bank/$(1)
+BANK_ECO_SOURCE_round1 := $(BANK_RESULTS)
+BANK_ECO_SOURCE_round2 := $(call BANK_ECO_ROUND,round1)
+BANK_ECO_RESULTS := $(call BANK_ECO_ROUND,round2)
+BANK_ECO_REPORTS := $(BANK_ECO_WORK)/reports/asap7/scu_bank/round2
 BANK_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/$(BANK_ECO_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(BANK_ECO_WORK) \
@@ -155,21 +162,27 @@ BANK_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 bank-eco: $(BANK_ECO_REPORTS)/eco_summary.txt
 
-$(BANK_ECO_STAMPS)/eco: $(BANK_RESULTS)/6_final.gds FORCE
-	$(call bank_stamp,$(addprefix $(BANK_RESULTS)/6_final.,odb spef sdc) $(BANK_BASE) $(BANK_ECO_CONFIG) flow/scu_bank/eco.tcl,$(BANK_DONT_USE))
+$(BANK_ECO_STAMPS)/round1: $(BANK_RESULTS)/6_final.gds FORCE
+	$(call bank_stamp,$(addprefix $(BANK_RESULTS)/6_final.,odb spef sdc) $(BANK_ECO_INPUTS),$(BANK_DONT_USE))
 
-$(BANK_ECO_RESULTS)/5_route.odb: $(BANK_ECO_STAMPS)/eco
-	@echo "bank: ECO"
-	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scu_bank/eco.tcl RUN_LOG_NAME_STEM=5_eco
+$(BANK_ECO_STAMPS)/round2: $(BANK_ECO_SOURCE_round2)/6_final.gds FORCE
+	$(call bank_stamp,$(addprefix $(BANK_ECO_SOURCE_round2)/6_final.,odb spef sdc) $(BANK_ECO_INPUTS),$(BANK_DONT_USE))
 
-# Extraction, final netlist and GDS of the ECO result
-$(BANK_ECO_RESULTS)/6_final.gds: $(BANK_ECO_RESULTS)/5_route.odb
-	@echo "bank: ECO final views"
-	$(BANK_ECO_ORFS) do-finish do-gds
+.PRECIOUS: $(call BANK_ECO_ROUND,%)/5_route.odb $(call BANK_ECO_ROUND,%)/6_final.gds
+
+$(call BANK_ECO_ROUND,%)/5_route.odb: $(BANK_ECO_STAMPS)/%
+	@echo "bank: ECO $*"
+	$(BANK_ECO_ORFS) FLOW_VARIANT=$* ECO_SOURCE=$(CURDIR)/$(BANK_ECO_SOURCE_$*) \
+		run RUN_SCRIPT=$(CURDIR)/flow/scu_bank/eco.tcl RUN_LOG_NAME_STEM=5_eco
+
+# Extraction, final netlist and GDS of each round
+$(call BANK_ECO_ROUND,%)/6_final.gds: $(call BANK_ECO_ROUND,%)/5_route.odb
+	@echo "bank: ECO $* final views"
+	$(BANK_ECO_ORFS) FLOW_VARIANT=$* do-finish do-gds
 
 $(BANK_ECO_REPORTS)/eco_summary.txt: $(BANK_ECO_RESULTS)/6_final.gds flow/common/report_stage.tcl
 	@echo "bank: ECO reports"
-	$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl \
+	$(BANK_ECO_ORFS) FLOW_VARIANT=round2 run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl \
 		RUN_LOG_NAME_STEM=eco_report REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef REPORT_STAGE=eco \
 		REPORT_PROPAGATED=1 IMAGE_MODULES="$(BANK_IMAGE_MODULES)" QT_QPA_PLATFORM=offscreen
 
@@ -188,7 +201,7 @@ $(BANK_WORK)/scu_bank.gds: $(BANK_ECO_RESULTS)/6_final.gds flow/common/write_vie
 		libs='$(BANK_VIEW_LIBS_slow)'; \
 		[ $$corner = typical ] && libs='$(BANK_VIEW_LIBS_typical)'; \
 		[ $$corner = fast ] && libs='$(BANK_VIEW_LIBS_fast)'; \
-		$(BANK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+		$(BANK_ECO_ORFS) FLOW_VARIANT=round2 run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" \
 			VIEW_DIR=$(CURDIR)/$(BANK_WORK) || exit 1; \
 	done

@@ -4,7 +4,7 @@ design = "designs/scu_bank.json"
 
 [vars]
 flow = "build/flow/scu_bank/results/asap7/scu_bank/base"
-eco = "build/flow/scu_bank/eco/results/asap7/scu_bank/base"
+eco = "build/flow/scu_bank/eco/results/asap7/scu_bank/round2"
 
 [files]
 synth = "$flow/1_2_yosys.v"
