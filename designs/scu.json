@@ -8,6 +8,7 @@
     "rtl/scu.sv",
     "rtl/scu_age_tick.sv",
     "rtl/scu_apb_bridge.sv",
+    "rtl/scu_bank_pkg.sv",
     "rtl/scu_bank.sv",
     "rtl/scu_bank_alu.sv",
     "rtl/scu_bank_input.sv",

@@ -1,6 +1,7 @@
 {
   "top": "scu_bank",
   "files": [
+    "rtl/scu_bank_pkg.sv",
     "rtl/lib/scu_clock_gate.sv",
     "rtl/lib/scu_sram_128x64.sv",
     "rtl/scu_bank.sv",

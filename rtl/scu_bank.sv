@@ -27,6 +27,13 @@ module scu_bank (
   output logic [3:0]   scan_out
 );
 
+  import scu_bank_pkg::*;
+
+  // Accept two or four ways
+  if (WAYS != 2 && WAYS != 4) begin : way_count_check
+    $error("scu_bank supports 2 or 4 ways, not %0d", WAYS);
+  end
+
   logic         reset_n_q;
   logic         reset;
   logic         grant_q;
@@ -60,25 +67,25 @@ module scu_bank (
 
   logic         macro_read_enable;
   logic [6:0]   macro_read_set;
-  logic [3:0][63:0] key_read_word;
-  logic [3:0][63:0] data_read_word;
-  logic [3:0]   key_write_enable;
-  logic [3:0]   data_write_enable;
+  logic [WAYS-1:0][63:0] key_read_word;
+  logic [WAYS-1:0][63:0] data_read_word;
+  logic [WAYS-1:0] key_write_enable;
+  logic [WAYS-1:0] data_write_enable;
   logic [6:0]   macro_write_set;
   logic [63:0]  key_write_word;
   logic [63:0]  data_write_word;
 
   logic [6:0]   state_read_set;
-  logic [3:0]   state_valid;
-  logic [2:0]   state_plru;
-  logic [3:0]   state_aged;
+  logic [WAYS-1:0] state_valid;
+  logic [PLRU_BITS-1:0] state_plru;
+  logic [WAYS-1:0] state_aged;
   logic         update_enable;
   logic [6:0]   update_set;
-  logic [3:0]   update_valid;
-  logic [2:0]   update_plru;
+  logic [WAYS-1:0] update_valid;
+  logic [PLRU_BITS-1:0] update_plru;
   logic         touch_enable;
-  logic [1:0]   touch_way;
-  logic [511:0] valid_all;
+  logic [WAY_BITS-1:0] touch_way;
+  logic [128*WAYS-1:0] valid_all;
   logic [127:0] set_valid;
   logic [127:0] aged_set;
 
@@ -225,7 +232,7 @@ module scu_bank (
   );
 
   // Key and data macros of each way
-  for (genvar w = 0; w < 4; w++) begin : way
+  for (genvar w = 0; w < WAYS; w++) begin : way
     scu_sram_128x64 u_key_sram (
       .clk          (root_clock),
       .read_enable  (macro_read_enable),

@@ -1,6 +1,8 @@
 // Bank read-modify-write pipeline
 
-module scu_bank_pipeline (
+module scu_bank_pipeline
+  import scu_bank_pkg::*;
+(
   input  logic               clk,
   input  logic               reset,
 
@@ -16,25 +18,25 @@ module scu_bank_pipeline (
   // Macro ports
   output logic               macro_read_enable,
   output logic [6:0]         macro_read_set,
-  input  logic [3:0][63:0]   key_read_word,
-  input  logic [3:0][63:0]   data_read_word,
-  output logic [3:0]         key_write_enable,
-  output logic [3:0]         data_write_enable,
+  input  logic [WAYS-1:0][63:0] key_read_word,
+  input  logic [WAYS-1:0][63:0] data_read_word,
+  output logic [WAYS-1:0]    key_write_enable,
+  output logic [WAYS-1:0]    data_write_enable,
   output logic [6:0]         macro_write_set,
   output logic [63:0]        key_write_word,
   output logic [63:0]        data_write_word,
 
   // State arrays
   output logic [6:0]         state_read_set,
-  input  logic [3:0]         state_valid,
-  input  logic [2:0]         state_plru,
-  input  logic [3:0]         state_aged,
+  input  logic [WAYS-1:0]    state_valid,
+  input  logic [PLRU_BITS-1:0] state_plru,
+  input  logic [WAYS-1:0]    state_aged,
   output logic               update_enable,
   output logic [6:0]         update_set,
-  output logic [3:0]         update_valid,
-  output logic [2:0]         update_plru,
+  output logic [WAYS-1:0]    update_valid,
+  output logic [PLRU_BITS-1:0] update_plru,
   output logic               touch_enable,
-  output logic [1:0]         touch_way,
+  output logic [WAY_BITS-1:0] touch_way,
 
   // Victims and events
   output logic               victim_push,
@@ -55,9 +57,9 @@ module scu_bank_pipeline (
 );
 
   // Source of a partial sum: a way's macro word, or the op one, two or three ahead
-  localparam int SOURCE_AHEAD1 = 4;
-  localparam int SOURCE_AHEAD2 = 5;
-  localparam int SOURCE_AHEAD3 = 6;
+  localparam int SOURCE_AHEAD1 = WAYS;
+  localparam int SOURCE_AHEAD2 = WAYS + 1;
+  localparam int SOURCE_AHEAD3 = WAYS + 2;
 
   // Issue register
   logic         issue_sweep;
@@ -79,39 +81,39 @@ module scu_bank_pipeline (
   logic [6:0]   read_set;
   logic [3:1]   read_same_set;
   logic [3:1]   read_same_key;
-  logic [3:0]   read_state_valid;
-  logic [2:0]   read_state_plru;
-  logic [3:0]   read_state_aged;
+  logic [WAYS-1:0] read_state_valid;
+  logic [PLRU_BITS-1:0] read_state_plru;
+  logic [WAYS-1:0] read_state_aged;
 
   // Decision logic
-  logic [3:0]   ahead1;
-  logic [3:0]   ahead2;
-  logic [3:0]   ahead3;
-  logic [3:0]   key_match;
-  logic [3:0][2:0] stored_op;
+  logic [WAYS-1:0] ahead1;
+  logic [WAYS-1:0] ahead2;
+  logic [WAYS-1:0] ahead3;
+  logic [WAYS-1:0] key_match;
+  logic [WAYS-1:0][2:0] stored_op;
   logic         forward1;
   logic         forward2;
-  logic [3:0]   touched1;
-  logic [3:0]   touched2;
-  logic [3:0]   current_valid;
-  logic [2:0]   current_plru;
-  logic [3:0]   current_aged;
-  logic [3:0]   hit;
-  logic [3:0]   same_op;
-  logic [1:0]   hit_way;
-  logic [1:0]   free_way;
-  logic [1:0]   plru_way;
+  logic [WAYS-1:0] touched1;
+  logic [WAYS-1:0] touched2;
+  logic [WAYS-1:0] current_valid;
+  logic [PLRU_BITS-1:0] current_plru;
+  logic [WAYS-1:0] current_aged;
+  logic [WAYS-1:0] hit;
+  logic [WAYS-1:0] same_op;
+  logic [WAY_BITS-1:0] hit_way;
+  logic [WAY_BITS-1:0] free_way;
+  logic [WAY_BITS-1:0] plru_way;
   logic         fold;
   logic         mismatch;
-  logic [3:0]   sweep_mask;
-  logic [3:0]   sweep_onehot;
-  logic [1:0]   sweep_way;
-  logic [1:0]   way;
-  logic [3:0]   way_onehot;
+  logic [WAYS-1:0] sweep_mask;
+  logic [WAYS-1:0] sweep_onehot;
+  logic [WAY_BITS-1:0] sweep_way;
+  logic [WAY_BITS-1:0] way;
+  logic [WAYS-1:0] way_onehot;
   logic         evict;
-  logic [3:0]   new_valid;
-  logic [2:0]   new_plru;
-  logic [6:0]   source;
+  logic [WAYS-1:0] new_valid;
+  logic [PLRU_BITS-1:0] new_plru;
+  logic [WAYS+2:0] source;
 
   // Decide stage
   logic         decide_sweep;
@@ -119,16 +121,16 @@ module scu_bank_pipeline (
   logic         decide_fold;
   logic         decide_evict;
   logic         decide_mismatch;
-  logic [1:0]   decide_way;
-  logic [6:0]   decide_source;
+  logic [WAY_BITS-1:0] decide_way;
+  logic [WAYS+2:0] decide_source;
   logic [2:0]   decide_op;
   logic [51:0]  decide_key;
   logic [63:0]  decide_operand;
   logic [6:0]   decide_set;
-  logic [3:0]   decide_new_valid;
-  logic [2:0]   decide_new_plru;
-  logic [63:0]  decide_sum [4];
-  logic [54:0]  decide_word [4];
+  logic [WAYS-1:0] decide_new_valid;
+  logic [PLRU_BITS-1:0] decide_new_plru;
+  logic [63:0]  decide_sum [WAYS];
+  logic [54:0]  decide_word [WAYS];
 
   // Execute logic
   logic [63:0]  partial;
@@ -137,16 +139,16 @@ module scu_bank_pipeline (
 
   // Write, write-in-flight and last-written registers
   logic         write_update;
-  logic [3:0]   write_new_valid;
-  logic [2:0]   write_new_plru;
+  logic [WAYS-1:0] write_new_valid;
+  logic [PLRU_BITS-1:0] write_new_plru;
   logic         write_alloc;
-  logic [1:0]   write_way;
+  logic [WAY_BITS-1:0] write_way;
   logic [6:0]   write_set;
   logic [2:0]   write_op;
   logic [51:0]  write_key;
   logic [63:0]  write_data;
   logic         flight_valid;
-  logic [1:0]   flight_way;
+  logic [WAY_BITS-1:0] flight_way;
   logic [2:0]   flight_op;
   logic [51:0]  flight_key;
   logic [63:0]  flight_data;
@@ -211,10 +213,10 @@ module scu_bank_pipeline (
   assign state_read_set = issue_set;
 
   // Find the latest writer of each way among the ops ahead
-  for (genvar w = 0; w < 4; w++) begin : way_match
-    assign ahead1[w] = read_same_set[1] && decide_valid && !decide_sweep && decide_way == 2'(w);
-    assign ahead2[w] = read_same_set[2] && write_valid && write_way == 2'(w);
-    assign ahead3[w] = read_same_set[3] && flight_valid && flight_way == 2'(w);
+  for (genvar w = 0; w < WAYS; w++) begin : way_match
+    assign ahead1[w] = read_same_set[1] && decide_valid && !decide_sweep && decide_way == WAY_BITS'(w);
+    assign ahead2[w] = read_same_set[2] && write_valid && write_way == WAY_BITS'(w);
+    assign ahead3[w] = read_same_set[3] && flight_valid && flight_way == WAY_BITS'(w);
 
     assign key_match[w] = ahead1[w] ? read_same_key[1] : ahead2[w] ? read_same_key[2] : ahead3[w] ? read_same_key[3] : key_read_word[w][51:0] == read_key;
     assign stored_op[w] = ahead1[w] ? decide_op : ahead2[w] ? write_op : ahead3[w] ? flight_op : key_read_word[w][54:52];
@@ -224,8 +226,8 @@ module scu_bank_pipeline (
   // Take the set's state from the op one or two ahead, whose updates the read missed
   assign forward1 = read_same_set[1] && decide_valid;
   assign forward2 = read_same_set[2] && write_update;
-  assign touched1 = (forward1 && !decide_sweep) ? (4'b0001 << decide_way) : 4'b0000;
-  assign touched2 = (forward2 && write_valid) ? (4'b0001 << write_way) : 4'b0000;
+  assign touched1 = (forward1 && !decide_sweep) ? (WAYS'(1) << decide_way) : '0;
+  assign touched2 = (forward2 && write_valid) ? (WAYS'(1) << write_way) : '0;
   assign current_valid = forward1 ? decide_new_valid : forward2 ? write_new_valid : read_state_valid;
   assign current_plru = forward1 ? decide_new_plru : forward2 ? write_new_plru : read_state_plru;
   assign current_aged = read_state_aged & ~touched1 & ~touched2;
@@ -234,55 +236,68 @@ module scu_bank_pipeline (
   assign hit = current_valid & key_match;
   assign fold = |(hit & same_op);
   assign mismatch = |(hit & ~same_op);
-  assign hit_way = {hit[3] || hit[2], hit[3] || hit[1]};
-
-  always_comb begin
-    casez (current_valid)
-      4'b???0: free_way = 2'd0;
-      4'b??01: free_way = 2'd1;
-      4'b?011: free_way = 2'd2;
-      default: free_way = 2'd3;
-    endcase
-  end
-
-  assign plru_way = current_plru[0] ? {1'b1, current_plru[2]} : {1'b0, current_plru[1]};
 
   // Evict the lowest valid way on a sweep, the lowest aged one for age
-  assign sweep_mask = current_valid & (read_flush ? 4'b1111 : current_aged);
-  assign sweep_onehot = sweep_mask & (~sweep_mask + 4'd1);
-  assign sweep_way = {sweep_onehot[3] || sweep_onehot[2], sweep_onehot[3] || sweep_onehot[1]};
+  assign sweep_mask = current_valid & (read_flush ? '1 : current_aged);
+  assign sweep_onehot = sweep_mask & (~sweep_mask + WAYS'(1));
+
+  // Encode the hit, free, replacement and sweep ways
+  if (WAYS == 4) begin : four_way_select
+    assign hit_way = {hit[3] || hit[2], hit[3] || hit[1]};
+
+    always_comb begin
+      casez (current_valid)
+        4'b???0: free_way = 2'd0;
+        4'b??01: free_way = 2'd1;
+        4'b?011: free_way = 2'd2;
+        default: free_way = 2'd3;
+      endcase
+    end
+
+    assign plru_way = current_plru[0] ? {1'b1, current_plru[2]} : {1'b0, current_plru[1]};
+    assign sweep_way = {sweep_onehot[3] || sweep_onehot[2], sweep_onehot[3] || sweep_onehot[1]};
+  end else begin : two_way_select
+    assign hit_way = hit[1];
+    assign free_way = current_valid[0];
+    assign plru_way = current_plru[0];
+    assign sweep_way = sweep_onehot[1];
+  end
 
   always_comb begin
     if (read_sweep) begin
       way = sweep_way;
     end else if (|hit) begin
       way = hit_way;
-    end else if (current_valid != 4'b1111) begin
+    end else if (current_valid != '1) begin
       way = free_way;
     end else begin
       way = plru_way;
     end
   end
 
-  assign way_onehot = 4'b0001 << way;
-  assign evict = read_sweep ? |sweep_mask : (mismatch || (current_valid == 4'b1111 && !(|hit)));
+  assign way_onehot = WAYS'(1) << way;
+  assign evict = read_sweep ? |sweep_mask : (mismatch || (current_valid == '1 && !(|hit)));
   assign new_valid = read_sweep ? (current_valid & ~sweep_onehot) : (current_valid | way_onehot);
 
-  // Point the tree away from the way used
-  always_comb begin
-    new_plru = current_plru;
-    if (!read_sweep) begin
-      new_plru[0] = !way[1];
-      if (way[1]) begin
-        new_plru[2] = !way[0];
-      end else begin
-        new_plru[1] = !way[0];
+  // Point the pseudo-LRU bits away from the way used
+  if (WAYS == 4) begin : four_way_update
+    always_comb begin
+      new_plru = current_plru;
+      if (!read_sweep) begin
+        new_plru[0] = !way[1];
+        if (way[1]) begin
+          new_plru[2] = !way[0];
+        end else begin
+          new_plru[1] = !way[0];
+        end
       end
     end
+  end else begin : two_way_update
+    assign new_plru[0] = read_sweep ? current_plru[0] : !way[0];
   end
 
   // Choose where the execute stage takes the way's partial sum from
-  assign source[3:0] = way_onehot & ~(ahead1 | ahead2 | ahead3);
+  assign source[WAYS-1:0] = way_onehot & ~(ahead1 | ahead2 | ahead3);
   assign source[SOURCE_AHEAD1] = |(way_onehot & ahead1);
   assign source[SOURCE_AHEAD2] = |(way_onehot & ahead2 & ~ahead1);
   assign source[SOURCE_AHEAD3] = |(way_onehot & ahead3 & ~ahead2 & ~ahead1);
@@ -311,7 +326,7 @@ module scu_bank_pipeline (
     decide_new_plru <= new_plru;
   end
 
-  for (genvar w = 0; w < 4; w++) begin : capture
+  for (genvar w = 0; w < WAYS; w++) begin : capture
     always_ff @(posedge clk) begin
       decide_sum[w] <= data_read_word[w];
       decide_word[w] <= key_read_word[w][54:0];
@@ -322,7 +337,7 @@ module scu_bank_pipeline (
   always_comb begin
     partial = 64'd0;
     partial_word = 55'd0;
-    for (int w = 0; w < 4; w++) begin
+    for (int w = 0; w < WAYS; w++) begin
       partial = partial | (decide_source[w] ? decide_sum[w] : 64'd0);
       partial_word = partial_word | (decide_source[w] ? decide_word[w] : 55'd0);
     end
@@ -393,9 +408,9 @@ module scu_bank_pipeline (
   assign evict_flush_event = victim_push && decide_sweep && decide_flush;
 
   // Write the data macro on every element, the key macro on allocation
-  for (genvar w = 0; w < 4; w++) begin : macro_write
-    assign data_write_enable[w] = write_valid && write_way == 2'(w);
-    assign key_write_enable[w] = write_valid && write_alloc && write_way == 2'(w);
+  for (genvar w = 0; w < WAYS; w++) begin : macro_write
+    assign data_write_enable[w] = write_valid && write_way == WAY_BITS'(w);
+    assign key_write_enable[w] = write_valid && write_alloc && write_way == WAY_BITS'(w);
   end
 
   assign macro_write_set = write_set;

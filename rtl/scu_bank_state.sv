@@ -1,6 +1,8 @@
 // Bank valid, pseudo-LRU and age arrays
 
-module scu_bank_state (
+module scu_bank_state
+  import scu_bank_pkg::*;
+(
   input  logic          clk,
   input  logic          reset,
   input  logic          scan_en,
@@ -8,17 +10,17 @@ module scu_bank_state (
 
   input  logic          update_enable,
   input  logic [6:0]    update_set,
-  input  logic [3:0]    update_valid,
-  input  logic [2:0]    update_plru,
+  input  logic [WAYS-1:0] update_valid,
+  input  logic [PLRU_BITS-1:0] update_plru,
   input  logic          touch_enable,
-  input  logic [1:0]    touch_way,
+  input  logic [WAY_BITS-1:0] touch_way,
 
   input  logic [6:0]    read_set,
-  output logic [3:0]    read_valid,
-  output logic [2:0]    read_plru,
-  output logic [3:0]    read_aged,
+  output logic [WAYS-1:0] read_valid,
+  output logic [PLRU_BITS-1:0] read_plru,
+  output logic [WAYS-1:0] read_aged,
 
-  output logic [511:0]  valid_all,
+  output logic [128*WAYS-1:0] valid_all,
   output logic [127:0]  set_valid,
   output logic [127:0]  aged_set
 );
@@ -27,21 +29,21 @@ module scu_bank_state (
   localparam int GROUPS = 16;
   localparam int GROUP_SETS = SETS / GROUPS;
 
-  wire  [3:0]  valid_array [SETS];
-  wire  [2:0]  plru_array [SETS];
-  wire  [7:0]  age_array [SETS];
-  logic [3:0]  aged_array [SETS];
+  wire  [WAYS-1:0] valid_array [SETS];
+  wire  [PLRU_BITS-1:0] plru_array [SETS];
+  wire  [2*WAYS-1:0] age_array [SETS];
+  logic [WAYS-1:0] aged_array [SETS];
   logic [SETS-1:0] set_write;
-  logic [3:0]  touch;
+  logic [WAYS-1:0] touch;
   logic [GROUPS-1:0] group_clock;
 
-  assign touch = touch_enable ? (4'b0001 << touch_way) : 4'b0000;
+  assign touch = touch_enable ? (WAYS'(1) << touch_way) : '0;
 
   // Open a group for its own updates and for every age tick
   for (genvar g = 0; g < GROUPS; g++) begin : group
-    logic [3:0] valid_bits [GROUP_SETS];
-    logic [2:0] plru_bits [GROUP_SETS];
-    logic [7:0] age_bits [GROUP_SETS];
+    logic [WAYS-1:0] valid_bits [GROUP_SETS];
+    logic [PLRU_BITS-1:0] plru_bits [GROUP_SETS];
+    logic [2*WAYS-1:0] age_bits [GROUP_SETS];
 
     scu_clock_gate u_gate (
       .clk         (clk),
@@ -57,7 +59,7 @@ module scu_bank_state (
 
       always_ff @(posedge group_clock[g]) begin
         if (reset) begin
-          valid_bits[i] <= 4'b0000;
+          valid_bits[i] <= '0;
         end else if (set_write[S]) begin
           valid_bits[i] <= update_valid;
         end
@@ -71,7 +73,7 @@ module scu_bank_state (
 
       // Clear the age of a touched entry, else count ticks up to 3
       always_ff @(posedge group_clock[g]) begin
-        for (int w = 0; w < 4; w++) begin
+        for (int w = 0; w < WAYS; w++) begin
           if (set_write[S] && touch[w]) begin
             age_bits[i][2*w +: 2] <= 2'd0;
           end else if (tick && age_bits[i][2*w +: 2] != 2'd3) begin
@@ -88,11 +90,11 @@ module scu_bank_state (
 
   // Summarise each set for the sweep engine
   for (genvar s = 0; s < SETS; s++) begin : summary
-    for (genvar w = 0; w < 4; w++) begin : way
+    for (genvar w = 0; w < WAYS; w++) begin : way
       assign aged_array[s][w] = age_array[s][2*w +: 2] == 2'd3;
     end
 
-    assign valid_all[4*s +: 4] = valid_array[s];
+    assign valid_all[WAYS*s +: WAYS] = valid_array[s];
     assign set_valid[s] = |valid_array[s];
     assign aged_set[s] = |(valid_array[s] & aged_array[s]);
   end

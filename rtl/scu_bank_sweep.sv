@@ -1,12 +1,14 @@
 // Bank age and flush sweeps
 
-module scu_bank_sweep (
+module scu_bank_sweep
+  import scu_bank_pkg::*;
+(
   input  logic          clk,
   input  logic          reset,
 
   input  logic [127:0]  set_valid,
   input  logic [127:0]  aged_set,
-  input  logic [511:0]  valid_all,
+  input  logic [128*WAYS-1:0] valid_all,
   input  logic          pipeline_empty,
   input  logic          queue_empty,
 
@@ -32,25 +34,25 @@ module scu_bank_sweep (
   logic [1:0]   flush_state;
   logic [127:0] pending;
   logic [127:0] aged_q;
-  logic [3:0]   scan_mask;
-  logic [3:0]   scan_rest;
+  logic [WAYS-1:0] scan_mask;
+  logic [WAYS-1:0] scan_rest;
   logic         scan_load;
   logic [127:0] candidates;
   logic [15:0]  group_any;
   logic [15:0]  group_first;
   logic [3:0]   group_index;
   logic [7:0]   group_candidates;
-  logic [31:0]  group_valid;
+  logic [8*WAYS-1:0] group_valid;
   logic [7:0]   set_first;
   logic [2:0]   set_index;
   logic [127:0] found_onehot;
   logic         found_any;
   logic [6:0]   found_set;
-  logic [3:0]   found_valid;
+  logic [WAYS-1:0] found_valid;
   logic [6:0]   age_wait;
 
   assign flush_busy = flush_state != FLUSH_IDLE;
-  assign scan_ready = flush_state == FLUSH_SCAN && scan_mask != 4'b0000;
+  assign scan_ready = flush_state == FLUSH_SCAN && scan_mask != '0;
   assign flush_finished = flush_state == FLUSH_FINISH && pipeline_empty && queue_empty;
   assign aged_any = |aged_set;
 
@@ -73,11 +75,11 @@ module scu_bank_sweep (
   always_comb begin
     group_index = 4'd0;
     group_candidates = 8'd0;
-    group_valid = 32'd0;
+    group_valid = '0;
     for (int g = 0; g < 16; g++) begin
       group_index = group_index | (group_first[g] ? 4'(g) : 4'd0);
       group_candidates = group_candidates | (group_first[g] ? candidates[8*g +: 8] : 8'd0);
-      group_valid = group_valid | (group_first[g] ? valid_all[32*g +: 32] : 32'd0);
+      group_valid = group_valid | (group_first[g] ? valid_all[8*WAYS*g +: 8*WAYS] : '0);
     end
   end
 
@@ -92,10 +94,10 @@ module scu_bank_sweep (
 
   always_comb begin
     set_index = 3'd0;
-    found_valid = 4'b0000;
+    found_valid = '0;
     for (int i = 0; i < 8; i++) begin
       set_index = set_index | (set_first[i] ? 3'(i) : 3'd0);
-      found_valid = found_valid | (set_first[i] ? group_valid[4*i +: 4] : 4'b0000);
+      found_valid = found_valid | (set_first[i] ? group_valid[WAYS*i +: WAYS] : '0);
     end
   end
 
@@ -106,10 +108,10 @@ module scu_bank_sweep (
   end
 
   // Drop the lowest way, which the sweep just issued will evict
-  assign scan_rest = scan_mask & (scan_mask - 4'd1);
+  assign scan_rest = scan_mask & (scan_mask - WAYS'(1));
 
   // Move to the next set once the ways of this one are all issued
-  assign scan_load = flush_state == FLUSH_SCAN && (scan_mask == 4'b0000 || (flush_issued && scan_rest == 4'b0000));
+  assign scan_load = flush_state == FLUSH_SCAN && (scan_mask == '0 || (flush_issued && scan_rest == '0));
 
   // Step the flush through drain, scan and the wait for the last victim
   always_ff @(posedge clk) begin
@@ -145,7 +147,7 @@ module scu_bank_sweep (
   always_ff @(posedge clk) begin
     if (flush_state == FLUSH_DRAIN) begin
       pending <= set_valid;
-      scan_mask <= 4'b0000;
+      scan_mask <= '0;
     end else if (scan_load) begin
       pending <= pending & ~found_onehot;
       scan_set <= found_set;

@@ -15,9 +15,10 @@ package scu_ref_pkg;
   localparam op_t OP_OVERWRITE = 3'd6;
   localparam op_t OP_RESERVED  = 3'd7;
 
-  localparam int BANKS = 4;
-  localparam int SETS  = 128;
-  localparam int WAYS  = 4;
+  localparam int BANKS   = 4;
+  localparam int SETS    = 128;
+  localparam int WAYS    = scu_bank_pkg::WAYS;
+  localparam int ENTRIES = BANKS * SETS * WAYS;
 
   typedef struct packed {
     logic  valid;
@@ -280,7 +281,12 @@ package scu_ref_pkg;
 
     // Bank model, one element at a time in bank order
 
+    // Point the pseudo-LRU bits on the way's path away from it
     function void touch(int bank, int set, int way);
+      if (WAYS == 2) begin
+        plru[bank][set][0] = (way == 0);
+        return;
+      end
       plru[bank][set][0] = (way < 2);
       if (way == 0) plru[bank][set][1] = 1'b1;
       if (way == 1) plru[bank][set][1] = 1'b0;
@@ -289,6 +295,9 @@ package scu_ref_pkg;
     endfunction
 
     function int victim_way(int bank, int set);
+      if (WAYS == 2) begin
+        return plru[bank][set][0] ? 1 : 0;
+      end
       if (!plru[bank][set][0]) begin
         return plru[bank][set][1] ? 1 : 0;
       end

@@ -261,6 +261,8 @@ module scu_tb;
   bit     tx_ready_next = 1'b1;
   bit     tx_at_edge = 1'b1;
   bit     tx_at_previous_edge = 1'b1;
+  longint credit_pulses = 0;
+  longint last_credit_edge = 0;
 
   function automatic void ingress_step();
     bit link_up;
@@ -268,6 +270,12 @@ module scu_tb;
     // The router's own level for the coming edge, which also gates what it counts and sends
     ing_tx_ready = tx_ready_next;
     link_up = ing_rx_ready === 1'b1 && ing_tx_ready === 1'b1;
+
+    // Record every credit pulse
+    if (ing_credit === 1'b1) begin
+      credit_pulses++;
+      last_credit_edge = cycle;
+    end
 
     // Count a credit only while both levels are high, and register it before use
     if (ing_credit === 1'b1 && link_up) begin
@@ -373,12 +381,17 @@ module scu_tb;
     egr_rx_ready = rx_ready_next;
     link_up = egr_tx_ready === 1'b1 && egr_rx_ready === 1'b1;
 
-    // Take a flit, or discard it while this end or the core is in reset
+    // Take a flit, or discard it while this end or the core is in reset. A flit that this end
+    // discards has still left the unit, so the scoreboard sees it.
     if (egr_valid === 1'b1) begin
       if (!egr_rx_ready) begin
         discarded_flits++;
         if (cycle > rx_fall_cycle + 8) begin
           fail("egress flit more than 8 cycles after egr_rx_ready fell");
+        end
+        if (rst_n) begin
+          last_egress_edge = cycle;
+          sb.egress_flit(egr_flit, cycle);
         end
       end else if (!rst_n) begin
         discarded_flits++;
@@ -641,6 +654,14 @@ module scu_tb;
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
+  endtask
+
+  // Return just after the given edge, so that a change made next reaches the ports at the negedge that follows
+  task automatic wait_edge(longint number);
+    while (cycle < number) begin
+      @(posedge clk);
+      #0.1;
+    end
   endtask
 
   task automatic wait_sent(int limit = 100000);

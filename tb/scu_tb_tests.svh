@@ -31,6 +31,24 @@
     end
   endtask
 
+  // Send flits of op mismatches on one key of bank 0 until one stays in the FIFO. Egress must be
+  // held, so that the victims fill the bank and its queue.
+  task automatic back_up_bank(input key_t key, output int flits);
+    slots_t slots;
+    flits = 0;
+    while (router_credits + credit_arrivals.size() == INGRESS_CREDITS) begin
+      for (int s = 0; s < 4; s++) slots[s] = make(s % 2 ? OP_MIN : OP_ADD, key, random_operand());
+      send_slots(slots);
+      wait_sent();
+      wait_cycles(24);
+      flits++;
+      if (flits > 40) begin
+        fail("bench: bank 0 did not back up into the FIFO");
+        break;
+      end
+    end
+  endtask
+
   // Elements per cycle between two captured flits of a recorded window
   function automatic real window_rate(int first, int last);
     longint span = capture_edges[last] - capture_edges[first];
@@ -209,10 +227,10 @@
     settle();
   endtask
 
-  // Fill a set of a bank with four keys in ways 0 to 3
-  task automatic fill_set(input int bank, input int set, output key_t keys[4], output op_t ops[4]);
+  // Fill the lowest ways of a set, every way unless told
+  task automatic fill_set(input int bank, input int set, output key_t keys[WAYS], output op_t ops[WAYS], input int count = WAYS);
     element_t stream[$];
-    for (int w = 0; w < 4; w++) begin
+    for (int w = 0; w < count; w++) begin
       keys[w] = fresh_key(bank, set);
       ops[w] = random_op();
       stream.push_back(make(ops[w], keys[w], random_operand()));
@@ -225,8 +243,8 @@
     int bank = $urandom_range(3);
     int set = hazard_set;
     key_t key = fresh_key(bank, set);
-    key_t keys[4];
-    op_t ops[4];
+    key_t keys[WAYS];
+    op_t ops[WAYS];
     op_t op = random_op();
     op_t other_op = op_t'((op + 1 + $urandom_range(5)) % 7);
     element_t first[$];
@@ -269,26 +287,47 @@
         first.push_back(make(op, key, random_operand()));
         second.push_back(make(ops[0], keys[0], random_operand()));
       end
-      // Two folds in a full set, then a new key: the victim follows both PLRU updates
+      // Two folds in a full set, one in each half, then a new key: the victim follows both PLRU updates
       6: begin
         fill_set(bank, set, keys, ops);
         first.push_back(make(ops[0], keys[0], random_operand()));
-        second.push_back(make(ops[2], keys[2], random_operand()));
+        second.push_back(make(ops[WAYS / 2], keys[WAYS / 2], random_operand()));
         second.push_back(make(op, key, random_operand()));
       end
-      // Full-set victim data: fold way 0, touch ways 1 and 2, then evict way 0
+      // Full-set victim data: fold way 0, touch the ways after it up to way 2, then evict way 0
       7: begin
         fill_set(bank, set, keys, ops);
-        first.push_back(make(ops[0], keys[0], random_operand()));
-        first.push_back(make(ops[1], keys[1], random_operand()));
-        first.push_back(make(ops[2], keys[2], random_operand()));
+        for (int w = 0; w < WAYS && w < 3; w++) first.push_back(make(ops[w], keys[w], random_operand()));
         second.push_back(make(op, key, random_operand()));
       end
       // Op mismatch in a set, then an allocation in the same set
-      default: begin
+      8: begin
         fill_set(bank, set, keys, ops);
         first.push_back(make(op_t'((ops[1] + 1) % 7), keys[1], random_operand()));
         second.push_back(make(op, key, random_operand()));
+      end
+      // A new key evicts the entry that was allocated three ops ahead of it, at distance 1, so
+      // its read meets that allocation's write. With four ways the two ops between touch way 2
+      // and then way 0 to turn the pseudo-LRU bits towards way 3.
+      9: begin
+        if (WAYS == 2) begin
+          first.push_back(make(OP_ADD, key, random_operand()));
+          first.push_back(filler(bank));
+          first.push_back(make(OP_ADD, fresh_key(bank, set), random_operand()));
+        end else begin
+          fill_set(bank, set, keys, ops, WAYS - 1);
+          first.push_back(make(OP_ADD, key, random_operand()));
+          first.push_back(make(ops[2], keys[2], random_operand()));
+          first.push_back(make(ops[0], keys[0], random_operand()));
+        end
+        second.push_back(make(OP_ADD, fresh_key(bank, set), random_operand()));
+      end
+      // Add on a key, add on another key of its set, then min on the first key: at distance 1
+      // the min evicts an entry whose sum is still in the write-in-flight register
+      default: begin
+        first.push_back(make(OP_ADD, key, random_operand()));
+        first.push_back(make(OP_ADD, fresh_key(bank, set), random_operand()));
+        second.push_back(make(OP_MIN, key, random_operand()));
       end
     endcase
     send_bank_stream(bank, first, distance, second);
@@ -305,7 +344,8 @@
     key_t pool[$];
     watchdog_ns = 25000.0;
     $display("hazard: directed distances");
-    for (int kind = 0; kind < 9; kind++) begin
+    for (int kind = 0; kind < 11; kind++) begin
+      $display("hazard: case %0d at distances 1 to 4", kind);
       for (int distance = 1; distance <= 4; distance++) begin
         hazard_case(kind, distance);
       end
@@ -332,8 +372,8 @@
   // evict: full set, op mismatch and age
 
   task automatic test_evict();
-    key_t keys[4];
-    op_t ops[4];
+    key_t keys[WAYS];
+    op_t ops[WAYS];
     key_t pool[$];
     watchdog_ns = 80000.0;
 
@@ -346,7 +386,7 @@
       fill_set(bank, set, keys, ops);
       for (int i = 0; i < 14; i++) begin
         if ($urandom_range(2) == 0) begin
-          int way = $urandom_range(3);
+          int way = $urandom_range(WAYS - 1);
           stream.push_back(make(ops[way], keys[way], random_operand()));
         end else begin
           stream.push_back(make(random_op(), fresh_key(bank, set), random_operand()));
@@ -380,12 +420,12 @@
     age_tests();
   endtask
 
-  // Fill all 2048 entries, bank i from slot i, in set and way order
+  // Fill every entry, bank i from slot i, in set and way order
   task automatic fill_store(output key_t keys[$], output op_t key_op[key_t]);
     keys.delete();
     key_op.delete();
-    for (int set = 0; set < 128; set++) begin
-      for (int way = 0; way < 4; way++) begin
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
         slots_t slots;
         for (int s = 0; s < 4; s++) begin
           slots[s] = make(random_op(), fresh_key(s, set), random_operand());
@@ -399,10 +439,11 @@
     wait_sent();
   endtask
 
-  // With a short interval most aged entries wait for the sweep through further ticks
+  // With a short interval most aged entries wait for the sweep through further ticks. The bound
+  // gives each set a sweep op for each way and 8 cycles for its aged bits to clear behind them.
   task automatic age_short_interval();
     localparam int INTERVAL = 16;
-    localparam int BOUND = 3 * INTERVAL + 1536;
+    localparam int BOUND = 3 * INTERVAL + SETS * (WAYS + 8);
     key_t keys[$];
     op_t key_op[key_t];
     longint start;
@@ -423,19 +464,19 @@
         if (sb.first_egress_edge[keys[i]] - start > last) last = sb.first_egress_edge[keys[i]] - start;
       end
     end
-    $display("evict: %0d of 2048 entries aged out, the last %0d cycles after the interval was written", left, last);
-    if (left != 2048 || last > BOUND) fail($sformatf("evict: %0d of 2048 entries aged out within %0d cycles of an interval of %0d", left, BOUND, INTERVAL));
+    $display("evict: %0d of %0d entries aged out, the last %0d cycles after the interval was written", left, ENTRIES, last);
+    if (left != ENTRIES || last > BOUND) fail($sformatf("evict: %0d of %0d entries aged out within %0d cycles of an interval of %0d", left, ENTRIES, BOUND, INTERVAL));
     read_reg(REG_EVICT_AGE, age_after);
-    if (age_after - age_before != 2048) fail($sformatf("EVICT_AGE_COUNT rose by %0d, expected 2048", age_after - age_before));
+    if (age_after - age_before != ENTRIES) fail($sformatf("EVICT_AGE_COUNT rose by %0d, expected %0d", age_after - age_before, ENTRIES));
     write_reg(REG_AGE_INTERVAL, 0);
     flush_all("evict short age interval");
   endtask
 
   // Aged entries that meet further ticks while egress is stalled stay aged, and leave once it resumes.
-  // The drain allows one eviction a cycle for the 256 entries of each bank, a visit of each set and margin.
+  // The drain allows one eviction a cycle for the filled entries of each bank, a visit of each set and margin.
   task automatic age_blocked();
     localparam int INTERVAL = 1000;
-    localparam int DRAIN = 700;
+    localparam int DRAIN = 64 * WAYS + SETS + 316;
     key_t keys[$];
     longint resume;
     longint last = 0;
@@ -445,7 +486,7 @@
     sb.go_loose();
     read_reg(REG_EVICT_AGE, age_before);
     for (int set = 0; set < 64; set++) begin
-      for (int way = 0; way < 4; way++) begin
+      for (int way = 0; way < WAYS; way++) begin
         slots_t slots;
         for (int s = 0; s < 4; s++) begin
           slots[s] = make(random_op(), fresh_key(s, set), random_operand());
@@ -481,7 +522,7 @@
     localparam int INTERVAL = 1000;
     key_t keys[$];
     op_t key_op[key_t];
-    bit touched[512];
+    bit touched[SETS * WAYS];
     logic [31:0] age_before, age_after;
     longint start;
     int left_early = 0;
@@ -501,8 +542,10 @@
     write_reg(REG_AGE_INTERVAL, INTERVAL);
     start = cycle;
 
-    // Touch every other entry well within three intervals
+    // Touch every other entry once every 1.75 intervals, so that a touched entry often reaches age 2
+    // between touches and never age 3
     while (cycle < start + 5 * INTERVAL) begin
+      longint round = cycle;
       for (int i = 0; i < keys.size(); i += 4) begin
         slots_t slots;
         if (!touched[i / 4]) continue;
@@ -511,7 +554,7 @@
         if (ingress_queue.size() > 64) wait_cycles(32);
       end
       wait_sent();
-      wait_cycles(INTERVAL);
+      wait_cycles(int'(round + 7 * INTERVAL / 4 - cycle));
     end
     record_keys = 1'b0;
 
@@ -671,8 +714,8 @@
     $display("flush: full store");
     egress_delay_min = 0;
     egress_delay_max = 0;
-    for (int set = 0; set < 128; set++) begin
-      for (int way = 0; way < 4; way++) begin
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
         slots_t slots;
         for (int s = 0; s < 4; s++) slots[s] = make(random_op(), fresh_key(s, set), random_operand());
         send_slots(slots);
@@ -680,20 +723,20 @@
       if (ingress_queue.size() > 64) wait_cycles(32);
     end
     settle();
-    if (sb.resident != 2048) fail($sformatf("bench: %0d entries resident, expected 2048", sb.resident));
+    if (sb.resident != ENTRIES) fail($sformatf("bench: %0d entries resident, expected %0d", sb.resident, ENTRIES));
     check_status("flush: full store", 1'b1);
     sb.flush_store();
     write_reg(REG_CTRL, 32'h1);
     start = apb_setup_cycle;
     wait_drained(3000);
-    $display("flush: 2048 entries left in %0d cycles from the CTRL.FLUSH setup edge", last_egress_edge - start);
+    $display("flush: %0d entries left in %0d cycles from the CTRL.FLUSH setup edge", ENTRIES, last_egress_edge - start);
     $display("FIGURE flush_cycles %0d", last_egress_edge - start);
     flush_all("flush full store");
   endtask
 
   task automatic flush_behind_full_queue(input int first_bank, input int last_bank);
-    key_t keys[4];
-    op_t ops[4];
+    key_t keys[WAYS];
+    op_t ops[WAYS];
     element_t stream[$];
     logic [31:0] status;
     longint quiet;
@@ -788,11 +831,140 @@
     if (covered == 0 || covered == during_write) fail("flush: the sweep never placed the write's effect during a flit's passage");
   endtask
 
+  // Take every egress credit from the unit: the router holds its returns and restarts the link
+  task automatic egress_hold();
+    egress_stall = 1'b1;
+    rx_ready_next = 1'b0;
+    wait_cycles(4);
+    rx_ready_next = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // A flit captured after the write waits until the flush is done, so its read marks the end of
+  // the flush to the cycle. Every covered element must have left on egress by then, and the
+  // elements of that flit stay in the store.
+  task automatic check_flush_end(input string what, input longint read_edge, input key_t covered[$], input key_t later[$]);
+    $display("%s: flit behind the flush read at edge %0d, last egress flit at edge %0d", what, read_edge, last_egress_edge);
+    foreach (covered[i]) begin
+      if (!sb.first_egress_edge.exists(covered[i])) begin
+        fail($sformatf("%s: covered key %h never left", what, covered[i]));
+      end else if (sb.first_egress_edge[covered[i]] > read_edge) begin
+        fail($sformatf("%s: covered key %h left at edge %0d, after the flit behind the flush was read at edge %0d",
+                       what, covered[i], sb.first_egress_edge[covered[i]], read_edge));
+      end
+    end
+    if (last_egress_edge > read_edge) begin
+      fail($sformatf("%s: egress flit at edge %0d, after the flit behind the flush was read at edge %0d", what, last_egress_edge, read_edge));
+    end
+    foreach (later[i]) begin
+      if (sb.first_egress_edge.exists(later[i])) fail($sformatf("%s: key %h of the flit behind the flush left in the flush", what, later[i]));
+    end
+  endtask
+
+  // Queue a flit of fresh keys, one for each bank, and wait until it is captured
+  task automatic send_fresh_flit(output key_t keys[$]);
+    slots_t slots;
+    keys.delete();
+    for (int s = 0; s < 4; s++) begin
+      slots[s] = make(random_op(), random_fresh_key(), random_operand());
+      keys.push_back(slots[s].key);
+    end
+    send_slots(slots);
+    wait_sent();
+  endtask
+
+  // A covered flit waits in the FIFO behind a full bank queue, and its elements go to the three idle
+  // banks. Markers sent at once would pass those banks ahead of the elements.
+  task automatic flush_covered_flit_waiting();
+    key_t key = fresh_key(0, 50);
+    key_t covered[$];
+    key_t later[$];
+    slots_t slots;
+    logic [31:0] status;
+    int flits;
+    $display("flush: covered flit waiting in the FIFO with elements for idle banks");
+    egress_hold();
+    back_up_bank(key, flits);
+    covered.push_back(key);
+
+    // Queue the flit for banks 1 to 3 behind it
+    slots = '0;
+    for (int s = 0; s < 3; s++) begin
+      slots[s] = make(random_op(), fresh_key(s + 1, $urandom_range(127)), random_operand());
+      covered.push_back(slots[s].key);
+    end
+    send_slots(slots);
+    wait_sent();
+    wait_cycles(24);
+    if (router_credits + credit_arrivals.size() > INGRESS_CREDITS - 2) fail("bench: the flit for the idle banks was read at once");
+    $display("flush: bank 0 backed up after %0d flits, FIFO holds %0d", flits, INGRESS_CREDITS - router_credits - credit_arrivals.size());
+
+    // Flush, then queue a flit that the flush does not cover
+    sb.flush_store();
+    write_reg(REG_CTRL, 32'h1);
+    send_fresh_flit(later);
+    wait_cycles(100);
+    read_reg(REG_STATUS, status);
+    if (!status[STATUS_FLUSH_BUSY]) fail("flush: FLUSH_BUSY clear while the covered flits wait for egress");
+    egress_stall = 1'b0;
+    wait_flush_done("flush of a waiting flit", 5000, status);
+    settle();
+    if (sb.flushes_open() != 0) fail($sformatf("flush: %0d banks' covered elements not out after the flush", sb.flushes_open()));
+    check_flush_end("flush: waiting flit", last_credit_edge, covered, later);
+    flush_all("flush of a waiting flit");
+  endtask
+
+  // An aged entry waits in its victim queue with no egress credit while the flush sweeps an empty
+  // store. The bank is not done until it leaves, and FLUSH_BUSY stays set until it is out on egress.
+  task automatic flush_aged_victim();
+    key_t key = fresh_key(2, 77);
+    key_t covered[$];
+    key_t later[$];
+    logic [31:0] status;
+    logic [31:0] age_before, age_count;
+    longint start;
+    longint credits_before;
+    $display("flush: aged entry in the victim queue and on the eviction path");
+    sb.go_loose();
+    egress_hold();
+    read_reg(REG_EVICT_AGE, age_before);
+    send_one(make(OP_XOR, key, random_operand()));
+    settle();
+    covered.push_back(key);
+
+    // Age it out into the victim queue, where it stays without a credit
+    write_reg(REG_AGE_INTERVAL, 20);
+    start = cycle;
+    age_count = age_before;
+    while (age_count == age_before && cycle < start + 2000) read_reg(REG_EVICT_AGE, age_count);
+    if (age_count != age_before + 1) fail($sformatf("flush: EVICT_AGE_COUNT rose by %0d, expected 1", age_count - age_before));
+    write_reg(REG_AGE_INTERVAL, 0);
+
+    // The sweep finds nothing, and the flush must wait for the victim
+    write_reg(REG_CTRL, 32'h1);
+    send_fresh_flit(later);
+    credits_before = credit_pulses;
+    wait_cycles(200);
+    read_reg(REG_STATUS, status);
+    if (!status[STATUS_FLUSH_BUSY]) fail("flush: FLUSH_BUSY clear while an aged entry waits in the victim queue");
+    if (credit_pulses != credits_before) fail("flush: the flit behind the flush was read while an aged entry waits in the victim queue");
+    if (sb.first_egress_edge.exists(key)) fail("flush: the aged entry left without an egress credit");
+
+    // The first grant takes it onto the eviction path as the bank ends its sweep
+    egress_stall = 1'b0;
+    wait_flush_done("flush of an aged victim", 5000, status);
+    settle();
+    check_flush_end("flush: aged victim", last_credit_edge, covered, later);
+    flush_all("flush of an aged victim");
+  endtask
+
   task automatic test_flush();
     watchdog_ns = 100000.0;
     flush_full_store();
     flush_behind_full_queue(1, 1);
     flush_behind_full_queue(0, 3);
+    flush_covered_flit_waiting();
+    flush_aged_victim();
     egress_delay_max = 2;
     flush_passage();
   endtask
@@ -1350,6 +1522,159 @@
     end
   endtask
 
+  // The router lowers ing_tx_ready for the minimum 2 cycles, or for 3, at each edge of a burst of
+  // credits. A pulse at the edge of the fall is not counted, and the unit must owe it instead.
+  task automatic ingress_ready_around_credits();
+    $display("reset: ing_tx_ready falls around ingress credits");
+    for (int low = 2; low <= 3; low++) begin
+      for (int offset = 0; offset <= 6; offset++) begin
+        longint launch = cycle + 10;
+        longint first_read;
+        longint fall;
+        for (int f = 0; f < INGRESS_CREDITS; f++) begin
+          send_t item;
+          item.slots = '0;
+          item.slots[f % 4] = make(random_op(), random_fresh_key(), random_operand());
+          item.no_credit = 1'b0;
+          item.not_before = launch;
+          ingress_queue.push_back(item);
+        end
+
+        // The first flit is captured at launch + 1 and read one edge later
+        first_read = launch + 2;
+        fall = first_read + offset;
+        wait_edge(fall - 1);
+        tx_ready_next = 1'b0;
+        wait_edge(fall + low - 1);
+        tx_ready_next = 1'b1;
+        while ((ingress_queue.size() > 0 || credit_arrivals.size() > 0 || router_credits != INGRESS_CREDITS) && cycle < fall + 400) begin
+          @(negedge clk);
+        end
+        if (router_credits != INGRESS_CREDITS) begin
+          fail($sformatf("reset: %0d ingress credits after ing_tx_ready fell %0d edges after the first credit for %0d cycles", router_credits, offset, low));
+        end
+      end
+    end
+    check_status("reset: ing_tx_ready around credits", 1'b1);
+    flush_all("reset: ing_tx_ready around credits");
+
+    // Fill the FIFO behind a backed-up bank, release egress and drop the level for 2 cycles at each
+    // edge after the first read, so that the reads meet every edge of the low window
+    for (int offset = 1; offset <= 5; offset++) begin
+      longint pulses;
+      longint first_read;
+      int flits;
+      egress_hold();
+      back_up_bank(fresh_key(0, 60 + offset), flits);
+      while (router_credits + credit_arrivals.size() > 0) begin
+        slots_t slots = '0;
+        slots[1] = make(random_op(), random_fresh_key(), random_operand());
+        send_slots(slots);
+        wait_sent();
+        wait_cycles(4);
+      end
+      wait_cycles(20);
+      pulses = credit_pulses;
+      egress_stall = 1'b0;
+      while (credit_pulses == pulses) @(negedge clk);
+      first_read = last_credit_edge;
+      wait_edge(first_read + offset);
+      tx_ready_next = 1'b0;
+      wait_edge(first_read + offset + 2);
+      tx_ready_next = 1'b1;
+      while ((ingress_queue.size() > 0 || credit_arrivals.size() > 0 || router_credits != INGRESS_CREDITS) && cycle < first_read + 2000) begin
+        @(negedge clk);
+      end
+      if (router_credits != INGRESS_CREDITS) begin
+        fail($sformatf("reset: %0d ingress credits after ing_tx_ready fell %0d edges after the first read from a full FIFO", router_credits, offset));
+      end
+      flush_all($sformatf("reset: ing_tx_ready %0d edges into the reads from a full FIFO", offset));
+    end
+  endtask
+
+  // A single egress credit pulse and an ingress credit reach the unit at each edge around the fall
+  // of a core reset of minimum length. Neither may be counted after the reset.
+  task automatic credits_across_core_reset();
+    $display("reset: credits in flight at a minimum-length core reset");
+    for (int offset = -4; offset <= 2; offset++) begin
+      string what = $sformatf("reset: credits %0d edges from the core reset", offset);
+      longint fall;
+      send_t item;
+      egress_hold();
+      fall = cycle + 10;
+      item.slots = '0;
+      item.slots[0] = make(random_op(), random_fresh_key(), random_operand());
+      item.no_credit = 1'b0;
+      item.not_before = fall + offset - 2;
+      ingress_queue.push_back(item);
+      fork
+        begin
+          wait_edge(fall);
+          rst_n = 1'b0;
+          sb.core_reset();
+          expected_errors = '0;
+          #(reset_length);
+          rst_n = 1'b1;
+        end
+        begin
+          wait_edge(fall + offset - 1);
+          egress_stray_pulses = 1;
+        end
+      join
+
+      // The router returns its 15 credits at the link start, and a counted pulse would make 16
+      wait_links(1'b0);
+      egress_stall = 1'b0;
+      wait_ingress_idle(400);
+      wait_cycles(40);
+      check_status(what, sb.resident != 0);
+    end
+    flush_all("reset: credits at a core reset");
+  endtask
+
+  // egr_rx_ready falls at each edge of a credit's way to a flit and stays low for 9 cycles. The unit
+  // may drop a credit that it has not yet granted, and sends a granted flit before the fall or
+  // within 8 cycles of it, never on a credit given after the restart.
+  task automatic receiver_reset_with_grant();
+    $display("reset: egr_rx_ready falls with a grant in flight");
+    for (int offset = 1; offset <= 9; offset++) begin
+      element_t stream[$];
+      longint pulse;
+      longint flits_before;
+      longint discarded_before = discarded_flits;
+      egress_hold();
+      for (int i = 0; i < 8; i++) stream.push_back(make(random_op(), fresh_key(0, i), random_operand()));
+      send_stream(stream);
+      stream.delete();
+      settle();
+      sb.flush_store();
+      write_reg(REG_CTRL, 32'h1);
+      wait_cycles(40);
+      flits_before = egress_flits;
+
+      // Give one credit, then drop the receiver while its flit is on the way
+      pulse = cycle + 2;
+      wait_edge(pulse - 1);
+      egress_to_send = 1;
+      egress_stall = 1'b0;
+      wait_edge(pulse);
+      egress_stall = 1'b1;
+      wait_edge(pulse + offset - 1);
+      rx_ready_next = 1'b0;
+      wait_edge(pulse + offset + 8);
+      rx_ready_next = 1'b1;
+      wait_cycles(30);
+      $display("reset: egr_rx_ready fell %0d edges after the credit: %0d flits taken, %0d discarded",
+               offset, egress_flits - flits_before, discarded_flits - discarded_before);
+      if (egress_flits - flits_before + discarded_flits - discarded_before > 1) begin
+        fail($sformatf("reset: %0d flits taken and %0d discarded on one credit, egr_rx_ready falling %0d edges after it",
+                       egress_flits - flits_before, discarded_flits - discarded_before, offset));
+      end
+      egress_stall = 1'b0;
+      flush_all($sformatf("reset: egr_rx_ready %0d edges after a credit", offset));
+    end
+  endtask
+
   task automatic test_reset();
     watchdog_ns = 120000.0;
     reset_mid_traffic();
@@ -1361,6 +1686,9 @@
     reset_during_transfer(1'b1, 1'b0);
     reset_during_transfer(1'b0, 1'b1);
     link_ready_tests();
+    ingress_ready_around_credits();
+    credits_across_core_reset();
+    receiver_reset_with_grant();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1379,16 +1707,16 @@
     wait_cycles(2000);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
 
-    // Full load: evenly spread keys, folds and misses, every op
+    // Full load: evenly spread keys over three quarters of the store, folds and misses, every op
     $display("workload: full-load window");
     for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < 384; i++) pool[b].push_back(fresh_key(b, i % 128));
+      for (int i = 0; i < 3 * SETS * WAYS / 4; i++) pool[b].push_back(fresh_key(b, i % SETS));
     end
     fork
       for (int f = 0; f < 3000; f++) begin
         slots_t slots;
         for (int s = 0; s < 4; s++) begin
-          key_t key = ($urandom_range(3) == 0) ? fresh_key(s, $urandom_range(127)) : pool[s][$urandom_range(383)];
+          key_t key = ($urandom_range(3) == 0) ? fresh_key(s, $urandom_range(127)) : pool[s][$urandom_range(pool[s].size() - 1)];
           slots[s] = make(op_t'(key[2:0] % 7), key, random_operand());
         end
         send_slots(slots);
