@@ -3,7 +3,7 @@ Archerfish-SCU design review
 
 Each row is a case that broke an earlier version of the specification when it was worked through step by step. The fix
 now stands in the specification and the interface definition. Rows R1 to R11 come from the review of the first plan,
-and S1 and S2 from a second reading of it. Testbench runs are named by their ``+test=`` argument. The Murphi models run
+S1 and S2 from a second reading of it, and W1 to W4 from the review of the change from 4 to 2 ways. Testbench runs are named by their ``+test=`` argument. The Murphi models run
 with ``make model``, and timing and floorplan items are covered by placed and routed runs recorded in runs/. The table
 names the check that covers each row. Its results are in runs/ and in the testbench log.
 
@@ -31,7 +31,8 @@ names the check that covers each row. Its results are in runs/ and in the testbe
      - serious
      - A last-written register is the third forwarding source, D compares set and key with the ops one, two and three
        ahead, and a read of an address written at the same edge is treated as undefined.
-     - hazard (distances 1 to 4 on one key and on one set, for fold, allocation and eviction), model/scu_bank_pipeline.m
+     - hazard (distances 1 to 4 on one key and on one set, for fold, allocation and eviction, and a full-set victim
+       allocated three ops ahead), model/scu_bank_pipeline.m
    * - R3
      - One flit carries add(K,1), min(K,0), add(K,1), and memory holds 0. In order the result is 1, but folding the two
        adds gave add 2 beside min 0, and memory ended at 0 or 2.
@@ -45,7 +46,8 @@ names the check that covers each row. Its results are in runs/ and in the testbe
      - serious
      - A flush marker follows the last element through each bank queue, a bank sweeps after its marker, and FLUSH_BUSY
        clears only when every sweep, victim queue and the egress packer are done.
-     - flush (the write in each cycle of a flit's passage through the spine), model/scu_link.m
+     - flush (the write in each cycle of a flit's passage through the spine, and an aged victim held in its queue
+       through the sweep and then sent), model/scu_link.m
    * - R5
      - At power-up, or in a core reset while a bank is idle, no element or sweep opens the root and group gates. Valid
        bits and queue pointers see no edge and keep X or live entries, the victim queue can emit garbage, and a core
@@ -79,12 +81,14 @@ names the check that covers each row. Its results are in runs/ and in the testbe
        missed the 1.
      - minor
      - Victim data passes through E's forwarding mux like a fold operand.
-     - hazard and evict (op mismatch at distances 1 to 3), model/scu_bank_pipeline.m
+     - hazard and evict (op mismatch at distances 1 to 3, also with another key of the set between),
+       model/scu_bank_pipeline.m
    * - R10
      - Macros of 2,247 um2, about 4,100 scan flops of 1,494 um2 and about 1,500 um2 of other cells over a 93 by 93 um
        bank come to 61%, against 53%.
      - minor
-     - The bank is about 100 by 100 um and the die about 270 by 212 um.
+     - The 4-way bank was made about 100 by 100 um and the die about 270 by 212 um. The 2-way bank replaces both
+       (88.2 by 88.3 um and 246.7 by 192.0 um, derived in the specification's sizes).
      - utilization at the trial floorplan (runs/), the floorplan check in CI
    * - R11
      - 941 - 470 - 28 leaves 443 ps for insertion, clock-to-output and the path to an egress pin, so the port flops need
@@ -100,7 +104,8 @@ names the check that covers each row. Its results are in runs/ and in the testbe
      - serious
      - A flush covers every flit captured no later than the edge at which the write takes effect. Those flits are read
        first, the markers follow them, and later flits wait in the FIFO.
-     - flush (a full bank queue and a full FIFO at the write), model/scu_link.m
+     - flush (a full bank queue and a full FIFO at the write, and a covered flit for the idle banks waiting behind
+       a backed-up bank), model/scu_link.m
    * - S2
      - Credits restarted by pulses alone. After a core reset the router still held 3 ingress credits and received 5
        more. On egress the router had returned every credit and the SCU restarted at zero, so egress hung. With both
@@ -108,4 +113,34 @@ names the check that covers each row. Its results are in runs/ and in the testbe
      - serious
      - Link-ready levels in each direction (``ing_rx_ready``, ``ing_tx_ready``, ``egr_tx_ready``, ``egr_rx_ready``).
        Credits are cleared while either level of a link is low, and full counts are advertised only once both are high.
-     - reset (each reset alone and both together in mid-traffic, router-side ready levels dropped), model/scu_link.m
+     - reset (each reset alone and both together in mid-traffic, router-side ready levels dropped, and credits at
+       each edge around the fall of a ready level and of a core reset of minimum length), model/scu_link.m
+   * - W1
+     - A set holds K in way 0 and J in way 1, both aged. Add(K) and add(J) issue back to back, an age sweep of the set
+       follows and evicts nothing, and a new key N misses. At 2 ways the one PLRU bit alone picks N's victim, and a
+       sweep that moved the bit would evict J instead of K. No test checked the victim after an empty sweep, and a
+       mutant that moves the bit passed the whole testbench.
+     - medium
+     - The interface states that a sweep op never changes the PLRU bit. A directed case checks the victim.
+     - hazard (empty age sweep, then a miss in the same set)
+   * - W2
+     - K in way 0 and J in way 1 of one set, then one flit of add(K), add(J), add(K), then a miss. Read element by
+       element in ingress order, the eviction rule predicts J as the victim, while the bank, which sees the folded K
+       and then J, evicts K. At 4 ways both readings give the same first victim, so only 2 ways shows it.
+     - low
+     - The interface states that a spine fold updates the PLRU bit once, at the first slot's place in order.
+     - fold (a set pressed after a flit with a spine fold)
+   * - W3
+     - The requirements name 32 SRAM macros, and 2 ways place 16. At 4 ways the unit would be 133,372 cells against
+       about 107,000.
+     - low
+     - None. The requirements accept 2 to 4 ways, and nothing is added to reach a size. The miss is listed with the
+       targets in the README.
+     - cell count record (runs/)
+   * - W4
+     - The spine's area falls by about 18% with the smaller die, so the spine cells of the trial would fill about 55% of
+       it at global route instead of 45%.
+     - low
+     - None before routing. The spine width is not capped and is widened if global or detailed routing shows
+       congestion there.
+     - top runs (runs/)

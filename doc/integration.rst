@@ -187,7 +187,7 @@ Floorplan constraints
    * - Item
      - Constraint
    * - Outline
-     - Rectangle, about 270 by 212 um until RTL freeze fixes it
+     - Rectangle, 246.7 by 192.0 um
    * - North edge
      - ``clk`` and ``rst_n`` at the center, the ingress link west of center, the egress link east of center, 1,034 pins
        on M5 and M7
@@ -204,6 +204,72 @@ Floorplan constraints
 
 Place the block so that its north edge faces the crossbars, and keep the area in front of the north pins free for the
 1,032 link wires.
+
+Sign-off run
+------------
+
+``make signoff`` builds both levels from the sources and then judges them. It takes several hours, so it is not part of
+CI. The bank is built through routing, its timing ECO and the views that the top reads, and the top then through every
+stage to GDS. Each stage keeps its log under build/signoff/logs/. When a stage fails, the stages after it and the checks
+that need its results are reported as not run, and every other check still runs.
+
+The checks run in four groups side by side, with at most 14 threads in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Checks
+   * - Sign-off
+     - ``signoff`` on the bank's ECO result, then on the top, whose levels check reads the bank's run
+   * - Flat timing
+     - The spine and the four banks on their extracted parasitics, in each mode at the slow and fast corners
+   * - Netlists
+     - Four-state reset simulation of the RTL and of the final netlists, scan shift through every chain, SLVT share
+       and idle power
+   * - Floorplans
+     - The placed bank, the routed top, and each floorplan check and own check on its bad input
+
+A level passes only when its ``signoff`` run ends with SIGNOFF PASS. OPEN and PARTIAL count as failures here, and so
+does a run that ends without a verdict. The run ends with the count of passed and failed steps and the last lines of
+each failed log, and it exits non-zero if any step failed. Run it from a clean checkout when the result must stand for
+a commit. In a working tree, the flow's stamps rebuild only the stages whose inputs changed.
+
+Top floorplan check
+~~~~~~~~~~~~~~~~~~~
+
+``make check-top-floorplan`` holds the routed top and its flow settings to the floorplan in the specification. It prints
+the die outline and the spine width, and one PASS or FAIL line for each item below. To check the placed top instead,
+set ``CHECKS_TOP_DB`` to its database and leave ``CHECKS_TOP_ROUTED`` empty. The wires are then reported as not
+checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Banks
+     - Four instances of ``scu_bank``, named ``u_bank0`` to ``u_bank3``
+   * - Places and orientation
+     - Bank i is east when bit 0 of i is set and south when bit 1 is set. East banks are R0 and west banks MY
+   * - Pin edges
+     - Every signal pin of a bank lies on its spine-facing edge, and that edge abuts the spine
+   * - Channels
+     - At most 12 um between the north and the south bank on each side
+   * - Overlap
+     - No two banks overlap, and every bank lies inside the core
+   * - Pins
+     - ``ing_*``, ``egr_*``, ``clk`` and ``rst_n`` on the north edge, ``apb_*``, ``scan_*``, ``pclk`` and ``presetn``
+       on the south edge, and no other signal port
+   * - Link span
+     - The link pins lie within the spine, and the middle of their span is within one pin pitch (0.128 um, two M7
+       tracks) of the middle of the die
+   * - Layers
+     - MAX_ROUTING_LAYER is M7, no signal wire lies above M7, and the supply pins are on M9 alone
+
+``make check-top-floorplan-bad`` writes a copy of the placed top with ``u_bank2`` 8 um lower and ``u_bank1`` mirrored.
+It passes only when the check fails on that copy with its own verdict, and the orientation, pin edge and channel items
+are among the failures.
 
 Measured figures
 ----------------

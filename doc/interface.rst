@@ -218,8 +218,8 @@ The hash XORs the key's nine-bit fields into ``h[8:0]``::
 
    h = key[8:0] ^ key[17:9] ^ key[26:18] ^ key[35:27] ^ key[44:36] ^ {2'b00, key[51:45]}
 
-The bank is ``h[1:0]`` and the set within the bank is ``h[8:2]``. A key lives in exactly one bank. Each bank is 4-way
-set associative with 128 sets, so the unit holds 2,048 partial sums.
+The bank is ``h[1:0]`` and the set within the bank is ``h[8:2]``. A key lives in exactly one bank. Each bank is 2-way
+set associative with 128 sets, so the unit holds 1,024 partial sums.
 
 Ingress link
 ------------
@@ -273,7 +273,7 @@ on ingress no later than the edge at which the register write takes effect in th
 their elements reach the banks ahead of the flush, and flits captured later wait in the FIFO until the flush is done. The
 spine then sends a flush marker into each bank queue behind the last element of the covered flits. A bank starts sweeping
 when its marker leaves its input buffer, and evicts every valid entry. STATUS.FLUSH_BUSY reads 1 from the write until
-every covered element has left on egress. A full store of 2,048 entries drains in at most 700 cycles while egress credits
+every covered element has left on egress. A full store of 1,024 entries drains in at most 700 cycles while egress credits
 are returned without delay. Writing CTRL.FLUSH while a flush is busy has no effect.
 
 Age
@@ -305,9 +305,10 @@ Evictions
    * - A flush
      - Every entry leaves as an element (flush)
 
-Each set has a tree pseudo-LRU of three bits. Bit 0 points to the pair of ways to replace (0 for ways 0 and 1), bit 1
-points within ways 0 and 1, and bit 2 within ways 2 and 3. An allocation or fold in a way sets the bits on its path to
-point away from it. The egress order of the elements of one key is their order of eviction.
+Each set has one pseudo-LRU bit, which points to the way to replace (0 for way 0). An allocation or fold in a way sets
+it to point away from that way. A 4-way build of the RTL uses a tree of three bits instead: bit 0 points to the pair of
+ways to replace (0 for ways 0 and 1), bit 1 within ways 0 and 1, and bit 2 within ways 2 and 3, and an allocation or
+fold sets the bits on its way's path to point away from it. The egress order of the elements of one key is their order of eviction.
 
 Where requests meet
 -------------------
@@ -329,6 +330,11 @@ Where requests meet
      - In bank order. The sweep evicts what K's earlier elements left, and a later element of K allocates anew
    * - An age tick and an element touching the aged entry
      - In bank order. An element ahead of the sweep clears the age, and the sweep then finds nothing to evict
+   * - A sweep op that finds nothing to evict
+     - The PLRU bit stays as the last allocation or fold left it
+   * - add(K), add(J), add(K) in one flit, K and J in one set
+     - The spine folds the second add(K) into the first, so the bank sees K and then J. The PLRU bit is updated once
+       for K, at its first slot, and then for J
    * - CTRL.FLUSH written while a flit passes through the spine
      - The flit was captured before the write, so it is covered and leaves before STATUS.FLUSH_BUSY clears
    * - A flit captured after CTRL.FLUSH takes effect

@@ -51,7 +51,7 @@ count of its loop.
      - 4, 4
      - 2, 2
    * - Store per bank
-     - 512 entries
+     - 256 entries
      - 1 entry
    * - Keys
      -
@@ -114,7 +114,7 @@ verifier stops on any use of it, which covers every value the macro could return
      - Design
      - Model
    * - Sets, ways
-     - 128, 4
+     - 128, 2
      - 1, 2
    * - Keys
      -
@@ -197,51 +197,82 @@ supplies one, because the pseudo-LRU bit points away from the way written one op
 Counterexamples
 ---------------
 
-Each rule below was removed from a copy of a model, and the verifier then stopped with the failure shown.
+Each rule below was removed from a copy of a model, and the verifier then stopped with the failure shown. The last
+column names the testbench run (by its ``+test=`` argument) that drives the same case on the RTL, and the check that
+fails if the design breaks the rule.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 14 30 40
 
    * - Rule removed
      - Failure
      - Case
+     - Test
    * - Flush reads the covered flits first
      - Flush done while a covered element is still in the SCU
      - A flit is captured, CTRL.FLUSH is written, and the markers pass the empty banks while the flit waits in the FIFO
+     - ``flush``. A covered flit with elements for the three idle banks waits in the FIFO behind a backed-up bank 0
+       when CTRL.FLUSH is written. Its elements must leave on egress before the flit captured after the write is read,
+       and that flit's elements must stay in the store
    * - FLUSH_BUSY waits for the eviction path
      - Flush done while a covered element is still in the SCU
      - An aged entry leaves on a grant, CTRL.FLUSH is written, and both sweeps end while the element is between the bank
        and the packer
+     - ``flush``. An aged entry is held in its victim queue without egress credits while the flush sweeps an empty
+       store, and then leaves on the first grant as its bank ends the sweep. It must leave on egress before the flit
+       captured after the write is read. In the current RTL that flit is read 3 edges after the element leaves
    * - A bank is done only after its victim queue empties
      - Flush done while a covered element is still in the SCU
      - An aged entry waits in the victim queue while the bank ends its sweep
+     - ``flush``, in the same sequence. With the aged entry still in the victim queue 200 cycles into the flush,
+       STATUS.FLUSH_BUSY must read 1 and the flit captured after the write must not have been read
    * - ``ing_tx_ready`` stays low until the last credit has arrived
      - Ingress credits not conserved
      - The SCU sends a credit, the router lowers and raises ``ing_tx_ready`` before the credit arrives, and the router
        counts that credit and the one that the SCU owes again
+     - ``reset``. The router lowers ``ing_tx_ready`` for 2 and for 3 cycles at each of seven edges across a burst of
+       five credits, and for 2 cycles at each of five edges after reads from a full FIFO resume. The router must never
+       receive a credit beyond the five FIFO entries and must hold exactly 5 once the link is idle
    * - The core reset outlasts the wire round trip
      - Egress credits not conserved
      - A credit sent before a core reset arrives after it ends and is counted next to the credits that the router
        returns again
+     - ``reset``. An ``egr_credit`` pulse and an ingress credit reach the unit at each edge from 4 before to 2 after
+       the fall of a core reset of minimum length. STATUS.ERR_CREDIT_OVERFLOW must stay clear after the router returns
+       its 15 egress credits, and the router must hold exactly 5 ingress credits
    * - The SCU clears its egress credits when ``egr_rx_ready`` falls
      - Egress credits not conserved
      - The router's receiver resets and returns all its credits, and the SCU still holds the old ones
+     - ``reset``, egress link restart (this case was already driven). ``egr_rx_ready`` falls while the unit holds 15
+       credits, and the router then returns 3. Exactly 3 flits may leave
    * - The router's receiver reset outlasts the SCU's promised grants
      - Egress credits not conserved
      - A grant carries an element while the receiver resets, and the flit arrives after the receiver has returned all
        its credits
+     - ``reset``. The router returns one credit to a unit with victims waiting and lowers ``egr_rx_ready`` for 9 cycles
+       at each of the 9 edges after it. At most one flit may leave, before the fall or within 8 cycles of it, and no
+       flit may leave after the restart until the router has returned a credit
    * - D compares with the last-written register
      - Read of an undefined value
      - Key 2 allocates, key 1 follows two cycles later and key 0 one cycle after that, so key 0 reads the set at the
        edge at which key 2's allocation is written (the design review's case of forwarding that stops one op
        short)
+     - ``hazard``, case 9. A new key misses in a full set and evicts the entry allocated three ops ahead of it, whose
+       allocation is written at the edge at which the new key reads the set. The scoreboard compares the victim's key,
+       op and sum
    * - Victim data passes E's forwarding mux
      - Read of an undefined value
      - Add on key 0, add on key 1, min on key 0 in consecutive cycles. The min evicts the add two ahead of it, whose
        sum is not yet in the macro (the design review's case of a victim sum settled too early)
+     - ``hazard``, case 10. Add on a key, add on another key of the same set and min on the first key in consecutive
+       cycles. The scoreboard compares the victim's key, op and sum
    * - D sees E's valid update
      - A key lives in two ways
      - Two adds on key 0 in consecutive cycles. The second misses and allocates a second way
+     - ``hazard``, case 1 at distance 1 (this case was already driven). Two elements of one op on a new key in
+       consecutive cycles. A second way shows in the scoreboard's bank model as an eviction that it did not predict
+       when the set is filled afterwards, or as a wrong sum when the set is flushed
 
 Results
 -------

@@ -47,10 +47,10 @@ Units
      - 6 entries, one for each request credit, bypassed when empty
    * - Bank pipeline
      - bank
-     - Read, compare (D), execute (E) and write stations around eight 128x64 macros
+     - Read, compare (D), execute (E) and write stations around four 128x64 macros
    * - State flops
      - bank
-     - Valid (512), tree pseudo-LRU (384) and a 2-bit age for each entry (1,024)
+     - Valid (256), pseudo-LRU (128) and a 2-bit age for each entry (512)
    * - Sweep control
      - bank
      - Issues sweep ops for aged entries and for a flush
@@ -91,11 +91,11 @@ spine-to-bank wires in case placement needs them.
        drives the macro read address
      - bank
    * - 6
-     - All eight macros read the set
+     - All four macros read the set
      - bank
    * - 7
-     - D. Key compare against the macros and against the three ops ahead. Hit way and decision registered, the four
-       ways' sums captured
+     - D. Key compare against the macros and against the three ops ahead. Hit way and decision registered, both ways'
+       sums captured
      - bank
    * - 8
      - E. Valid, PLRU and age update, way select through the forwarding mux, ALU into the write register
@@ -141,9 +141,12 @@ members for min, max and overwrite, and it fits in one station.
 Bank
 ----
 
-Each bank is 4-way set associative with 128 sets. Way w has a key macro (key[51:0] and op[2:0] in one 64-bit word) and a
-data macro (the 64-bit partial sum). All eight macros are ``fakeregfile_128x64`` behind the SRAM wrapper, with the read
+Each bank is 2-way set associative with 128 sets. Way w has a key macro (key[51:0] and op[2:0] in one 64-bit word) and a
+data macro (the 64-bit partial sum). All four macros are ``fakeregfile_128x64`` behind the SRAM wrapper, with the read
 and write clocks tied to the bank's gated clock and the write mask tied high. Valid, PLRU and age bits are flops.
+
+The way count is the package constant ``scu_bank_pkg::WAYS``. The RTL and the testbench also build at 4 ways, with a
+3-bit tree pseudo-LRU and eight macros, but only the 2-way bank is implemented. The choice is explained under Sizes.
 
 Forwarding
 ~~~~~~~~~~
@@ -151,7 +154,7 @@ Forwarding
 An op reads the macros at edge 6 and writes them at edge 9. The ops one, two and three ahead of it have not yet written
 when it reads, and the op three ahead writes at the very edge at which it reads. The macro's read of an address written
 at the same edge is undefined, and the simulation model returns the inverted old word to make any use of it visible. D
-therefore compares the set and key of its op with all three ops ahead, and E takes the partial sum from one of seven
+therefore compares the set and key of its op with all three ops ahead, and E takes the partial sum from one of five
 sources:
 
 .. list-table::
@@ -159,7 +162,7 @@ sources:
 
    * - Source
      - Used when the latest update of that way came from
-   * - Way 0 to 3 data captured in D
+   * - Way 0 or 1 data captured in D
      - an op four or more ahead, already in the macro
    * - Write register
      - the op one ahead
@@ -185,7 +188,7 @@ The outcome of each case is listed in the interface definition (Evictions). The 
 - A miss allocates the lowest-numbered free way.
 - A miss in a full set evicts the way that the PLRU bits point to and allocates there, in the same op.
 - A hit with another op evicts the entry and allocates the element in the same way, in the same op.
-- An allocation or a fold sets the PLRU bits on the way's path to point away from it and clears its age.
+- An allocation or a fold sets the set's PLRU bit to point away from its way and clears its age.
 
 Every op evicts at most one entry, so a bank emits at most one element a cycle. The victim queue has 8 entries, and the
 bank issues an op from its input buffer only while the victim queue has a free entry for every op in flight.
@@ -206,7 +209,7 @@ ahead of the sweep that touched the entry has cleared its age, and the sweep op 
 
 For a flush, the bank takes the marker, lets the ops ahead of it leave the pipeline, and then issues one sweep op for
 each valid entry, set by set and lowest way first, one a cycle. Sets with no valid entry are skipped, so a full bank
-takes 512 sweep ops. Age sweeps wait until the flush sweep has ended, while ages keep counting.
+takes 256 sweep ops. A sweep op never changes the PLRU bit, even when it evicts nothing. Age sweeps wait until the flush sweep has ended, while ages keep counting.
 
 Flow control
 ------------
@@ -501,8 +504,8 @@ opens every clock gate, and both clocks run at 10 ns. The first synthesis fixes 
 Floorplan
 ---------
 
-The die is a rectangle with a vertical spine in the middle and two banks on each side, about 270 by 212 um as a first
-estimate. The outline is fixed at RTL freeze from the measured areas.
+The die is a rectangle with a vertical spine in the middle and two banks on each side, 246.7 by 192.0 um. The outline
+is fixed at RTL freeze from the measured areas.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +527,9 @@ estimate. The outline is fixed at RTL freeze from the measured areas.
      - R0
 
 In its own frame a bank has its pins on the west edge, so every copy faces the spine with its pin edge. The banks abut
-the spine. The channel between the north and the south bank on each side is at most 12 um, so the height is two banks
-and one channel (100 + 12 + 100 um), and the width is two banks and the spine (100 + 70 + 100 um).
+the spine. The channel between the north and the south bank on each side is at most 12 um, so the height is two banks,
+one channel and two edge margins of 2.16 um (88.29 + 11.07 + 88.29 + 4.32 um), and the width is two banks and the spine
+(88.24 + 70.2 + 88.24 um). The channel is the widest up to 12 um that puts the north banks on a multiple of 2.16 um.
 
 Spine
 ~~~~~
@@ -556,15 +560,15 @@ pins, and the APB bridge and registers at the south edge.
 Bank
 ~~~~
 
-A bank is about 100 by 100 um at 53% utilization (cells and macros over the core). Its pins are grouped on the
+A bank is 88.2 by 88.3 um at 53% utilization (cells and macros over the core). Its pins are grouped on the
 spine-facing edge on M4 and M6, with the request and eviction pins near the middle.
 
 The macro is 8.36 by 33.6 um with its signal pins on M4 along its west edge, and it blocks M1 to M4, so only M5 and M6
-cross it. Macros are placed only R0, MY, MX or R180, which keep the pins on a vertical edge. The four data macros face
-each other in two stacked pairs across the fold channel (two MY with pins east, two R0 with pins west), and the channel
-holds the D, E and write registers and the ALU. The four key macros are arranged the same way around the compare
-channel, beside the data cluster. Each cluster is 67.2 um tall. The input buffer, the victim queue, the state flops and
-the sweep control lie between the pin edge and the clusters.
+cross it. Macros are placed only R0, MY, MX or R180, which keep the pins on a vertical edge. The two data macros face
+each other across the 14 um fold channel (way 0 MY with pins east, way 1 R0 with pins west), and the channel holds the
+D, E and write registers and the ALU. The two key macros face each other the same way across the 10 um compare channel,
+west of the data pair. Both pairs sit in one row at the middle of the bank, against its east edge. The input buffer, the
+victim queue, the state flops and the sweep control lie between the pin edge and the macros.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -588,34 +592,37 @@ Area
      - Planned
      - Measured
    * - Bank macros
-     - 8 x 280.9 um2 (8.36 x 33.6 um each)
-     - 2,247 um2
+     - 4 x 280.9 um2 (8.36 x 33.6 um each)
+     - 1,124 um2
      - fixed by the macro
-   * - Bank scan flops
-     - about 4,100 flops
-     - about 1,500 um2
-     - not yet measured
-   * - Bank other cells
-     -
-     - about 1,500 um2
-     - not yet measured
+   * - Bank cells
+     - 4,016 flops and their logic, at the first synthesis
+     - 2,428 um2
+     - see the run records
+   * - Bank cells with scan flops and taps
+     - synthesis plus about 15%, as measured on the 4-way trial bank
+     - about 2,800 um2
+     - see the run records
    * - Bank utilization
-     - 5,250 um2 over 100 x 100 um
+     - 3,924 um2 over a core of 86.1 x 86.1 um
      - 53%
-     - not yet measured
+     - see the run records
    * - Die
-     - 270 x 212 um
-     - 57,240 um2
-     - not yet measured
+     - two banks and the 70.2 um spine wide, two banks, the channel and the edge margins high
+     - 246.7 x 192.0 um
+     - see the run records
 
-At 93 by 93 um the same bank would be at 61%, which is why the bank is 100 by 100 um.
+The planned figures of the first plan were for 4 ways (2,247 um2 of macros, a bank of 100 by 100 um and a die of
+270 x 212 um). The 4-way trial bank measured 109.5 by 109.4 um at 53%.
 
 Cells
 ~~~~~
 
-The sizes below are planned, not measured. The first synthesis replaces them with its counts, and the number of ways is
-then set between 2 and 4 to come nearest 107,000 cells in all. A change of ways changes the PLRU, the macro count and
-the flush time, so it is reviewed like any other change of architecture.
+The number of ways is set between 2 and 4 to come nearest 107,000 cells in all, from the first synthesis of each level.
+The spine came out at 33,320 cells, far above its estimate, so 4-way banks would bring the unit to 133,372 cells and
+2-way banks to 104,220. The banks have 2 ways. The unit then holds 1,024 entries in 16 macros instead of the 32 of the
+first plan, and the flush time halves. The change was reviewed like the first plan, and its findings are rows W1 to W4
+of the design review.
 
 .. list-table::
    :header-rows: 1
@@ -627,15 +634,15 @@ the flush time, so it is reviewed like any other change of architecture.
    * - Bank, each
      - about 23,000
      - about 23,000
-     - not yet measured
+     - 17,725 at 2 ways (25,013 at 4 ways)
    * - Spine
      - about 15,000
      - about 22,000
-     - not yet measured
+     - 33,320
    * - Whole unit
      - about 107,000
      - about 114,000
-     - not yet measured
+     - 104,220 at 2 ways (133,372 at 4 ways)
 
 The spine is planned above the estimate because of the ingress FIFO (2,400 flops) and the bank queues (3,808 flops).
 
@@ -672,16 +679,17 @@ Throughput
      - a sweep op takes a cycle after waiting 64
 
 With evenly spread keys the unit takes four elements a cycle. With uniformly random keys a queue model of 8-entry bank
-queues taking up to four writes a cycle gave 3.5 elements a cycle, against at least 3 required. The testbench measures
-both on ingress over a steady window, after the pipeline has filled, with AGE_INTERVAL at 0 and 15 egress credits.
+queues taking up to four writes a cycle gave 3.5 elements a cycle, against at least 3 required. That model leaves out
+the fold and the ingress credit loop and is optimistic, since the testbench measures about 3.3 to 3.4. The testbench
+measures both on ingress over a steady window, after the pipeline has filled, with AGE_INTERVAL at 0 and 15 egress credits.
 
 Flush time
 ~~~~~~~~~~
 
-A full store of 2,048 entries empties at four entries a cycle in 512 cycles, against 700. With the FIFO empty, about 10
+A full store of 1,024 entries empties at four entries a cycle in 256 cycles, against 700. With the FIFO empty, about 10
 cycles pass before the first sweep op (the marker's way through the spine and the pipeline drain behind it), and about
 10 after the last sweep op before its element has left on egress and FLUSH_BUSY clears. An idle full store therefore
-flushes in about 530 cycles. Covered elements waiting in the spine delay the markers, by up to 34 cycles when all of
+flushes in about 275 cycles. Covered elements waiting in the spine delay the markers, by up to 34 cycles when all of
 them go to one bank (five flits, a full queue and a full input buffer). This figure needs at least 10 egress credits and
 their prompt return. The testbench counts ``flush_cycles`` from the core-domain edge at which the write takes effect to
 the edge at which FLUSH_BUSY clears.
@@ -690,7 +698,7 @@ IR drop
 ~~~~~~~
 
 The static drop limit is 2.5% of the supply on each rail, and the drops of the two levels add. It is shared as 0.75% in
-the bank and 1.75% at the top. Each macro is taken at 3 mW, 24 mW in a bank and 96 mW in the unit, and the clusters draw
+the bank and 1.75% at the top. Each macro is taken at 3 mW, 12 mW in a bank and 48 mW in the unit, and the macros draw
 most of a bank's current through the macros' M4 supply pins. The macro power rests on the typical-only model and is an
 estimate.
 
@@ -761,7 +769,7 @@ Targets and results
      - not yet measured
    * - ``flush_cycles``
      - at most 700
-     - about 530 from an idle full store
+     - about 275 from an idle full store
      - not yet measured
    * - Idle standard-cell power
      - at most 15% of full load

@@ -36,13 +36,39 @@ planned 30,000.
 Ways
 ----
 
-The plan sets the ways between 2 and 4 to come nearest 107,000 cells in all. At 4 ways the unit measures 130,923
-placed cells. At 2 ways, the state flops fall from 1,920 to 960 a bank, the four ways' captured sums and forwarding
-inputs halve and the eight macros become four. Scaling the bank's flop-bound logic by that share gives an estimate of
-about 19,000 to 20,000 cells a bank and about 110,000 in all, which is nearer 107,000. This estimate is not a
-measurement, since the bank RTL has the way count written into its state arrays and victim choice rather than as a
-parameter.
+The plan sets the ways between 2 and 4 to come nearest 107,000 cells in all. The bank RTL takes the way count from the
+package constant ``scu_bank_pkg::WAYS``. The bank was synthesized at both counts by the flow's synthesis step with the
+bank's own configuration, in a scratch work folder, on copies of the RTL with the constant set to each value.
 
-The first full pass keeps 4 ways, so that every later stage runs on one design. The choice of ways stays open until RTL
-freeze, and is decided by a synthesis of the bank at 2 ways. With 2 ways the unit holds 1,024 entries, the full-store
-flush halves, and the random-key throughput must be measured again, because a 2-way set evicts more often.
+.. list-table::
+   :header-rows: 1
+
+   * - Ways
+     - Bank cells
+     - Bank flops
+     - Bank area (um2, macros included)
+     - Macros in the unit
+     - Unit cells, with the spine's 33,320
+   * - 4
+     - 25,013
+     - 5,299
+     - 5,584
+     - 32
+     - 133,340
+   * - 2
+     - 17,725
+     - 4,016
+     - 3,552
+     - 16
+     - 104,220
+
+At 4 ways the bank is 1,283 flops larger, of which 1,024 are the extra valid, PLRU and age bits and 238 the two extra
+captured ways in the pipeline. A 3-way bank was not synthesized. Its count lies between the two, at about 21,400 cells
+and 119,000 in all by interpolation, and a non-binary pseudo-LRU would have to be designed for it. At 2 ways the unit
+is 2,780 cells (2.6%) below 107,000, and at 3 ways about 12,000 above, so the banks have 2 ways.
+
+The choice halves the store to 1,024 entries and the macros to 16, both within what the requirements accept, but the
+requirements' headline of 32 SRAM macros then no longer holds. The unit stays far from the planned split between spine
+and banks, because the spine's FIFO, queues and register groups are twice its estimate. Nothing was added or removed to
+reach the total. The 4-way RTL still builds and passes the testbench, and the 4-way trial runs (bank trial, top trial)
+remain as records of the first full pass.

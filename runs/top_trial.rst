@@ -92,3 +92,18 @@ This is still weak. The bank flops land well after the spine's, and the spine's 
 
 Detailed routing was stopped after 22.5 minutes with 16,871 violations open at 90% of its first pass and 17.7 GB in
 use, while another job shared the cores. There is no top GDS, no flat timing and no top sign-off from this run.
+
+Detailed route with the machine to itself
+-----------------------------------------
+
+The same global route (commit c2fc71c, 8 threads) was routed in detail once more with no other flow running, to see
+whether the router converges on this spine. It did, but slowly::
+
+   [INFO DRT-0199]   Number of violations = 27129.    (iteration 0, 19 min)
+   [INFO DRT-0199]   Number of violations = 6871.     (iteration 1, 24 min)
+   peak = 20182.36 (MB)
+
+The run was stopped in its third iteration, because the bank changed from 4 to 2 ways (see the cell count record) and
+the top had to be floorplanned again on the smaller bank. With 4 ways no top GDS was made. The first two iterations
+take about 45 minutes and 20 GB, which sets how a top route is scheduled: alone on the machine, and only from a global
+route without overflow.
