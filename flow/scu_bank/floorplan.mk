@@ -1,10 +1,11 @@
 # Bank floorplan settings
 
-# Outline. With scan flops and taps the bank holds 6,099 um2 of cells and
-# macros, so 53% needs a core of 11,510 um2: 1,988 sites by 397 rows,
-# inside a margin of 1.08 um.
-export DIE_AREA = 0 0 109.512 109.35
-export CORE_AREA = 1.08 1.08 108.432 108.27
+# Outline. At two ways the bank synthesizes to 2,428 um2 of cells and
+# 1,124 um2 of macros. Scan flops and taps add about 15% to the cells, so
+# 53% needs a core of about 7,410 um2: 1,594 sites by 319 rows, inside a
+# margin of 1.08 um.
+export DIE_AREA = 0 0 88.236 88.29
+export CORE_AREA = 1.08 1.08 87.156 87.21
 
 # Pins, scan flops, macros, taps and grid
 export FOOTPRINT_TCL = $(BANK_FLOW)/pins.tcl

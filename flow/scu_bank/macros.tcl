@@ -1,7 +1,7 @@
 # Bank macro placement
 
-# The four data macros face each other across the fold channel, and the
-# four key macros across the compare channel, each as two stacked pairs.
+# The data macros face each other across the fold channel, and the key
+# macros across the compare channel, each kind as one pair a row.
 # The data cluster is flush with the east edge and the key cluster beside
 # it to the west, so that the input buffer, victim queue and state flops
 # sit between the pin edge and the clusters. Only R0 and MY are used: the
@@ -31,9 +31,11 @@ foreach inst [$block getInsts] {
         utl::error FLW 921 "macros: $name is neither a data nor a key macro"
     }
 }
+set ways [llength [dict get $::bank_macros data]]
 foreach kind {data key} {
-    if {[llength [dict get $::bank_macros $kind]] != 4} {
-        utl::error FLW 922 "macros: [llength [dict get $::bank_macros $kind]] $kind macros, expected 4"
+    set count [llength [dict get $::bank_macros $kind]]
+    if {$count != $ways || $count % 2} {
+        utl::error FLW 922 "macros: $count $kind macros for $ways ways, expected an even count of each kind"
     }
     dict set ::bank_macros $kind [lsort -dictionary [dict get $::bank_macros $kind]]
 }
@@ -56,25 +58,29 @@ set data_west [snap_to_site [expr {$data_east - $fold - $width}] $core_left $sit
 set key_east [snap_to_site [expr {$data_west - $width}] $core_left $site]
 set key_west [snap_to_site [expr {$key_east - $compare - $width}] $core_left $site]
 
-# Rows of the stack. The macros' M4 pins lie on the M4 tracks only where
-# the origin is a multiple of 2.16 um, which is also a row boundary.
+# Rows of the stack, centred on the core. The macros' M4 pins lie on the
+# M4 tracks only where the origin is a multiple of 2.16 um, which is also
+# a row boundary.
 set pin_grid 2.16
-set stack [expr {2 * $height}]
+set rows [expr {$ways / 2}]
+set row_pitch [expr {$pin_grid * ceil($height / $pin_grid)}]
+set stack [expr {($rows - 1) * $row_pitch + $height}]
 set lower [expr {$pin_grid * round((($core_bottom + $core_top) / 2 - $stack / 2) / $pin_grid)}]
-set upper [expr {$lower + $pin_grid * ceil($height / $pin_grid)}]
 
-# Way 0 and 1 below, 2 and 3 above. Even ways face east (MY), odd ways west.
-set ::bank_macro_places {}
+# Ways 0 and 1 in the lowest row, 2 and 3 above. Even ways face east (MY),
+# odd ways west.
 foreach kind {data key} east [list $data_east $key_east] west [list $data_west $key_west] {
-    foreach name [dict get $::bank_macros $kind] way {0 1 2 3} {
+    set way 0
+    foreach name [dict get $::bank_macros $kind] {
         set x [expr {$way % 2 ? $east : $west}]
-        set y [expr {$way < 2 ? $lower : $upper}]
+        set y [expr {$lower + ($way / 2) * $row_pitch}]
         set orient [expr {$way % 2 ? "R0" : "MY"}]
         set inst [$block findInst $name]
         $inst setOrient $orient
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus FIRM
         utl::info FLW 923 [format "macros: %s %s at (%.3f, %.3f)" $name $orient $x $y]
+        incr way
     }
 }
 

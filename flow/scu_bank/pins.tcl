@@ -3,13 +3,13 @@
 # Every pin is on the west edge, which faces the spine. Request pins run
 # north from the middle of the edge and eviction pins south from it, so
 # both buses meet the spine's register group beside the bank. Pins sit on
-# M4 at every third track.
+# M4 at every second track.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set ::pin_track_offset 0.012
 set ::pin_track_pitch 0.048
-set ::pin_tracks_apart 3
+set ::pin_tracks_apart 2
 
 # List the ports of the given patterns, buses in bit order
 proc bank_ports {block patterns} {
