@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECKS_OUT := build/checks
 CHECKS_THREADS ?= 4
 CHECKS_BANK := build/flow/scu_bank/results/asap7/scu_bank/base
+CHECKS_BANK_ECO := build/flow/scu_bank/eco/results/asap7/scu_bank/round2
 CHECKS_TOP := build/flow/scu/results/asap7/scu/base
 CHECKS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_TT_LIBS := $(foreach lib,$(wildcard $(CHECKS_LIB_DIR)/asap7sc7p5t_*_TT_*.lib*),$(if $(findstring _SRAM_,$(lib)),,$(lib)))
@@ -14,19 +15,22 @@ CHECKS_RTL_CELLS := ICGx2_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L
 CHECKS_BENCH := tb/scu_ref_pkg.sv tb/scu_tb.sv
 CHECKS_MACRO_MODEL := models/scu_sram_trace_pkg.sv models/fakeregfile_128x64.sv
 
-# Final views of both levels. Name others on the command line, for example
+# Final views of both levels, the bank's from its timing ECO. The ECO keeps
+# the scan chains as they were stitched, so their report comes from the
+# bank's own flow. Name other views on the command line, for example
 # CHECKS_BANK_DB=$(CHECKS_BANK)/3_place.odb before the bank is routed.
-CHECKS_BANK_DB ?= $(CHECKS_BANK)/6_final.odb
-CHECKS_BANK_NETLIST ?= $(CHECKS_BANK)/6_final.v
-CHECKS_BANK_SPEF ?= $(CHECKS_BANK)/6_final.spef
+CHECKS_BANK_DB ?= $(CHECKS_BANK_ECO)/6_final.odb
+CHECKS_BANK_NETLIST ?= $(CHECKS_BANK_ECO)/6_final.v
+CHECKS_BANK_SPEF ?= $(CHECKS_BANK_ECO)/6_final.spef
 CHECKS_BANK_CHAINS ?= $(CHECKS_BANK)/scan_chains.tsv
 CHECKS_TOP_DB ?= $(CHECKS_TOP)/6_final.odb
 CHECKS_TOP_NETLIST ?= $(CHECKS_TOP)/6_final.v
 CHECKS_TOP_SPEF ?= $(CHECKS_TOP)/6_final.spef
 CHECKS_TOP_CHAINS ?= $(CHECKS_TOP)/scan_chains.tsv
+CHECKS_TOP_PLACED ?= $(CHECKS_TOP)/3_place.odb
 
 .PHONY: checks check-four-state check-four-state-gates check-scan check-scan-bank check-scan-top \
-	check-slvt check-idle-power check-idle-power-bank check-bad-inputs
+	check-slvt check-idle-power check-idle-power-bank check-bad-inputs check-top-floorplan check-top-floorplan-bad
 
 checks: check-four-state check-four-state-gates check-scan check-slvt check-idle-power
 
@@ -112,3 +116,26 @@ check-bad-inputs:
 		--bench-top checks_idle_bench --period 0.941 --power-top checks_idle_free \
 		--power-netlist tests/cases/checks_idle_power_free.v --power-liberty $(CHECKS_TT_LIBS) \
 		--sdc tests/cases/checks_idle_power.sdc)
+
+# Floorplan of the routed top: banks, channels, pin edges and layers. Leave
+# CHECKS_TOP_ROUTED empty to check a placed database, whose wires are then
+# not checked.
+CHECKS_TOP_FLOORPLAN = openroad -python -no_init -exit scripts/check_top_floorplan.py --settings flow/scu/config.mk
+CHECKS_TOP_ROUTED ?= --routed
+
+check-top-floorplan:
+	$(CHECKS_TOP_FLOORPLAN) --odb $(CHECKS_TOP_DB) $(CHECKS_TOP_ROUTED)
+
+# Run the top floorplan check on a copy of the placed top with u_bank2 8 um
+# lower and u_bank1 mirrored. The orientation, pin edge and channel items
+# must each fail, because the placed top may already fail other items.
+check-top-floorplan-bad:
+	@mkdir -p $(CHECKS_OUT)
+	openroad -python -no_init -exit tests/cases/top_floorplan_bad.py $(CHECKS_TOP_PLACED) $(CHECKS_OUT)/bad_top_floorplan.odb
+	$(call checks_expect_fail,top_floorplan,$(CHECKS_TOP_FLOORPLAN) --odb $(CHECKS_OUT)/bad_top_floorplan.odb)
+	@for item in orientation "pin edges" channels; do \
+		if ! grep -q "^FAIL  $$item " $(CHECKS_OUT)/bad_top_floorplan.log; then \
+			echo "check-top-floorplan-bad: the $$item check passed the bad floorplan"; exit 1; \
+		fi; \
+		echo "check-top-floorplan-bad: $$(grep "^FAIL  $$item " $(CHECKS_OUT)/bad_top_floorplan.log)"; \
+	done

@@ -1,43 +1,14 @@
 """Floorplan and scan check of a placed partition, run under openroad -python."""
 
 import argparse
-import os
 import re
 import sys
 
 import odb
 
+from floorplan_common import Check, microns, read_settings, supply_pin_layers, wire_layers
+
 DIRECTIONS = {"R0": "west", "MY": "east", "MX": "west", "R180": "east"}
-
-
-def read_settings(paths, settings=None):
-    """Read make assignments, following includes beside the including file."""
-    settings = {} if settings is None else settings
-    for path in paths:
-        with open(path) as handle:
-            for line in handle:
-                included = re.match(r"\s*include\s+\$\([A-Z_]+\)/(\S+)", line)
-                if included:
-                    read_settings([os.path.join(os.path.dirname(path), included.group(1))], settings)
-                    continue
-                match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
-                if match:
-                    settings[match.group(1)] = match.group(2)
-    return settings
-
-
-class Check:
-    def __init__(self):
-        self.failures = 0
-
-    def result(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<14} {detail}")
-        if not passed:
-            self.failures += 1
-
-
-def microns(block, value):
-    return value / block.getDbUnitsPerMicron()
 
 
 def area(block, box):
@@ -232,21 +203,8 @@ def check_layers(check, block, settings, top_layer):
                     if box.getTechLayer().getRoutingLevel() > limit:
                         above += 1
             continue
-        wire = net.getWire()
-        if wire is None:
-            continue
-        decoder = odb.dbWireDecoder()
-        decoder.begin(wire)
-        while True:
-            opcode = decoder.next()
-            if opcode == odb.dbWireDecoder.END_DECODE:
-                break
-            layer = decoder.getLayer()
-            if layer is not None and layer.getRoutingLevel() > limit:
-                above += 1
-    supply_layers = {box.getTechLayer().getName()
-                     for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")
-                     for pin in bterm.getBPins() for box in pin.getBoxes()}
+        above += sum(1 for layer in wire_layers(net) if layer.getRoutingLevel() > limit)
+    supply_layers = supply_pin_layers(block)
     check.result("layers", configured == top_layer and above == 0 and supply_layers == {top_layer},
                  f"signals routed up to {configured or 'unset'}, {above} shapes above {top_layer}, "
                  f"supply pins on {sorted(supply_layers)}")

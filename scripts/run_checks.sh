@@ -7,20 +7,7 @@ log_dir=build/ci
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 
-# Run one named check, keep its log and write its verdict
-check() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "== $name: start: $*"
-  if "$@" >"$log_dir/$name.log" 2>&1; then
-    echo "pass $((SECONDS - start))" >"$log_dir/$name.result"
-    echo "== $name: pass ($((SECONDS - start)) s)"
-  else
-    echo "fail $((SECONDS - start))" >"$log_dir/$name.result"
-    echo "== $name: FAIL ($((SECONDS - start)) s)"
-  fi
-}
+source scripts/check_steps.sh
 
 # Function checks of the top, with the bank's RTL inside it
 function_group() {
@@ -47,20 +34,4 @@ flow_group &
 flow_pid=$!
 wait "$function_pid" "$flow_pid"
 
-# Summarize
-passed=0
-failed=0
-for result in "$log_dir"/*.result; do
-  name=$(basename "$result" .result)
-  read -r verdict seconds <"$result"
-  if [ "$verdict" = pass ]; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    echo "-- $name failed after $seconds s, last lines of $log_dir/$name.log:"
-    tail -n 30 "$log_dir/$name.log" | sed 's/^/   | /'
-  fi
-done
-
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summarize
