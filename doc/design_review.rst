@@ -122,14 +122,16 @@ names the check that covers each row. Its results are in runs/ and in the testbe
        mutant that moves the bit passed the whole testbench.
      - medium
      - The interface states that a sweep op never changes the PLRU bit. A directed case checks the victim.
-     - hazard (empty age sweep, then a miss in the same set)
+     - hazard (an aged set touched in way order just before the bank goes idle, the empty age sweep, and a miss
+       that must evict way 0)
    * - W2
      - K in way 0 and J in way 1 of one set, then one flit of add(K), add(J), add(K), then a miss. Read element by
        element in ingress order, the eviction rule predicts J as the victim, while the bank, which sees the folded K
        and then J, evicts K. At 4 ways both readings give the same first victim, so only 2 ways shows it.
      - low
      - The interface states that a spine fold updates the PLRU bit once, at the first slot's place in order.
-     - fold (a set pressed after a flit with a spine fold)
+     - fold (add(K), add(J), add(K) in one flit on a full set, then one miss for each pair of ways, the last of
+       which must evict K)
    * - W3
      - The requirements name 32 SRAM macros, and 2 ways place 16. At 4 ways the unit would be 133,372 cells against
        about 107,000.

@@ -162,6 +162,7 @@ package scu_ref_pkg;
     longint folds = 0;
     longint evict_full = 0;
     longint evict_mismatch = 0;
+    longint evict_age = 0;
     longint evict_flush = 0;
     longint resident = 0;
     longint first_egress_edge[key_t];
@@ -209,6 +210,7 @@ package scu_ref_pkg;
       folds = 0;
       evict_full = 0;
       evict_mismatch = 0;
+      evict_age = 0;
       evict_flush = 0;
     endfunction
 
@@ -348,6 +350,24 @@ package scu_ref_pkg;
         evict_full++;
         place(bank, set, way, element);
       end
+    endfunction
+
+    // Take an entry out as the age sweep does, for a run that knows its entry is next to leave
+    // its bank. The sweep leaves the pseudo-LRU bits alone.
+    function void age_out(key_t key);
+      int bank = bank_of(key);
+      int set = set_of(key);
+      if (!exact) return;
+      for (int w = 0; w < WAYS; w++) begin
+        if (entry_valid[bank][set][w] && entry_key[bank][set][w] == key) begin
+          expect_eviction(bank, set, w);
+          entry_valid[bank][set][w] = 1'b0;
+          resident--;
+          evict_age++;
+          return;
+        end
+      end
+      fail($sformatf("bench: key %h aged out of the model but not resident", key));
     endfunction
 
     // Move every resident entry into the flush set of its bank

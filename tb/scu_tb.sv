@@ -750,7 +750,7 @@ module scu_tb;
     for (int i = 0; i < 8; i++) read_reg(REG_IN_COUNT + 12'(4 * i), value[i]);
     $display("%s: counters in %0d out %0d fold %0d full %0d mismatch %0d age %0d flush %0d drop %0d",
              what, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]);
-    expected = '{sb.accepted, sb.egressed, sb.folds, sb.evict_full, sb.evict_mismatch, 0, sb.evict_flush, sb.dropped};
+    expected = '{sb.accepted, sb.egressed, sb.folds, sb.evict_full, sb.evict_mismatch, sb.evict_age, sb.evict_flush, sb.dropped};
     known = '{1'b1, 1'b1, sb.counts_exact, sb.counts_exact, sb.counts_exact, sb.counts_exact, sb.counts_exact, 1'b1};
     for (int i = 0; i < 8; i++) begin
       if (known[i] && value[i] != 32'(expected[i])) fail($sformatf("%s: %s %0d, expected %0d", what, names[i], value[i], expected[i]));

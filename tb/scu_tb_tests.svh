@@ -203,6 +203,45 @@
       send_slots(slots);
     end
     flush_all("fold");
+    fold_then_miss();
+  endtask
+
+  // A full set of adds, K in way 0 and J in way 1, then add(K), add(J), add(K) in one flit. The
+  // spine folds the second add(K) into the first, so the bank touches K and then J. The last of the
+  // misses that follow must evict K (at 4 ways way 2 goes first). Had the bank taken the flit in
+  // ingress order, it would evict J.
+  task automatic fold_then_miss();
+    $display("fold: pseudo-LRU bits after a fold in the spine");
+    for (int bank = 0; bank < 4; bank++) begin
+      int set = $urandom_range(127);
+      key_t keys[WAYS];
+      element_t stream[$];
+      slots_t slots;
+
+      // Fill the set in way order
+      for (int w = 0; w < WAYS; w++) begin
+        keys[w] = fresh_key(bank, set);
+        stream.push_back(make(OP_ADD, keys[w], random_operand()));
+      end
+      send_stream(stream);
+      settle();
+
+      // Send the flit with the fold, then one miss for each pair of ways
+      slots = '0;
+      slots[0] = make(OP_ADD, keys[0], random_operand());
+      slots[1] = make(OP_ADD, keys[1], random_operand());
+      slots[2] = make(OP_ADD, keys[0], random_operand());
+      send_slots(slots);
+      for (int m = 0; m < WAYS / 2; m++) send_one(make(OP_ADD, fresh_key(bank, set), random_operand()));
+      settle();
+      wait_drained();
+
+      // Check the victims
+      $display("fold: bank %0d set %0d, K evicted %0d, J evicted %0d", bank, set, sb.first_egress_edge.exists(keys[0]), sb.first_egress_edge.exists(keys[1]));
+      if (!sb.first_egress_edge.exists(keys[0])) fail($sformatf("fold: bank %0d set %0d, K in way 0 was not evicted after the spine fold", bank, set));
+      if (sb.first_egress_edge.exists(keys[1])) fail($sformatf("fold: bank %0d set %0d, J in way 1 was evicted after the spine fold", bank, set));
+    end
+    flush_all("fold and miss");
   endtask
 
   //--------------------------------------------------------------------------
@@ -340,6 +379,83 @@
     end
   endtask
 
+  // Touch every way of an aged set, K in way 0 first and J in way 1 next, just before the bank goes
+  // idle. The age sweep of the set in the next free cycle then evicts nothing and must leave the
+  // pseudo-LRU bits as the touches left them, so a new key of the set evicts K.
+  task automatic hazard_empty_sweep();
+    localparam int INTERVAL = 96;
+    int bank = $urandom_range(3);
+    int set = $urandom_range(63);
+    int marker_bank = (bank + 2) % 4;
+    key_t keys[WAYS];
+    key_t marker = fresh_key(marker_bank, $urandom_range(127));
+    key_t new_key = fresh_key(bank, set);
+    element_t stream[$];
+    slots_t slots;
+    logic [31:0] age_before, age_after;
+    longint busy_from;
+    longint limit;
+    int fillers = 0;
+    $display("hazard: empty age sweep in bank %0d set %0d, then a miss", bank, set);
+
+    // Fill the set with adds and place the marker
+    for (int w = 0; w < WAYS; w++) begin
+      keys[w] = fresh_key(bank, set);
+      stream.push_back(make(OP_ADD, keys[w], random_operand()));
+    end
+    stream.push_back(make(OP_ADD, marker, random_operand()));
+    send_stream(stream);
+    settle();
+    read_reg(REG_EVICT_AGE, age_before);
+
+    // Start the ticks
+    sb.age_out(marker);
+    write_reg(REG_AGE_INTERVAL, INTERVAL);
+
+    // Keep the bank busy from halfway between the second and third ticks, so that the set has no
+    // free cycle once aged and no filler can age out before the ticks stop. The marker in an idle
+    // bank ages with the set and leaves at the third tick, and the touches sent after it reach the
+    // bank well within the 64 cycles after which a waiting sweep takes a cycle.
+    busy_from = apb_setup_cycle + 2 * INTERVAL + INTERVAL / 2;
+    while (cycle < busy_from) @(negedge clk);
+    limit = cycle + 2 * INTERVAL;
+    while (!sb.first_egress_edge.exists(marker) && cycle < limit) begin
+      if (ingress_queue.size() == 0) begin
+        slots = '0;
+        slots[0] = filler(bank);
+        slots[1] = filler(bank);
+        send_slots(slots);
+        fillers += 2;
+      end
+      @(negedge clk);
+    end
+    if (!sb.first_egress_edge.exists(marker)) fail("hazard: the marker entry never aged out");
+
+    // Touch every way of the aged set, then stop the ticks
+    slots = '0;
+    for (int w = 0; w < WAYS; w++) slots[w] = make(OP_ADD, keys[w], random_operand());
+    send_slots(slots);
+    write_reg(REG_AGE_INTERVAL, 0);
+    settle();
+    read_reg(REG_EVICT_AGE, age_after);
+    $display("hazard: %0d fillers, marker out at edge %0d, EVICT_AGE_COUNT rose by %0d",
+             fillers, sb.first_egress_edge[marker], age_after - age_before);
+    if (age_after - age_before != 1) fail($sformatf("hazard: EVICT_AGE_COUNT rose by %0d, expected 1 for the marker alone", age_after - age_before));
+    for (int w = 0; w < WAYS; w++) begin
+      if (sb.first_egress_edge.exists(keys[w])) fail($sformatf("hazard: way %0d of the touched set left before the miss", w));
+    end
+
+    // A new key misses in the set
+    send_one(make(OP_ADD, new_key, random_operand()));
+    settle();
+    wait_drained();
+    if (!sb.first_egress_edge.exists(keys[0])) fail("hazard: K in way 0 was not the victim after the empty sweep");
+    for (int w = 1; w < WAYS; w++) begin
+      if (sb.first_egress_edge.exists(keys[w])) fail($sformatf("hazard: way %0d left instead of way 0 after the empty sweep", w));
+    end
+    flush_all("hazard empty sweep");
+  endtask
+
   task automatic test_hazard();
     key_t pool[$];
     watchdog_ns = 25000.0;
@@ -351,6 +467,7 @@
       end
     end
     flush_all("hazard directed");
+    hazard_empty_sweep();
 
     // Few keys in two sets per bank, back to back
     $display("hazard: few keys, back to back");
