@@ -1,8 +1,17 @@
 Bank timing ECO
 ===============
 
-The combining bank is closed by a timing ECO on its routed database, so that the frozen RTL and flow scripts still
-rebuild that database unchanged. The ECO changes no function and no pin. It carries no RTL or test patch, so this
+The timing ECO is a scripted stage on the routed bank, kept for the last violations that a routed bank or the flat
+timing of the unit may show, so that the frozen RTL and flow scripts still rebuild the routed database unchanged. The
+2-way bank passed every layout and timing check of sign-off straight from routing (setup +25.4 ps, hold +3.2 ps), so
+its views and its sign-off take the routed bank, and the ECO is not part of ``make signoff``. Its own sign-off
+configuration is ``signoff/scu_bank_eco.toml``, with the same limits and a ``[frozen]`` table.
+
+At 2 ways the first round was started once and stopped: it gave the four macros their own clock buffers and added 47
+cells (hold +6.5 ps before routing), and its detailed route met DRT-1231 on one scan flop, routed that cell's nets again
+and still had 633 violations after 25 minutes.
+
+The ECO changes no function and no pin. It carries no RTL or test patch, so this
 folder holds no patch, and a functional ECO would place its patch here for make to apply to a copy of the RTL.
 
 What the ECO does
@@ -50,9 +59,9 @@ netlist, DEF and GDS), and the second round's result gets the stage report ``eco
 only when the content of its source database, parasitics or constraints, or of the ECO's own files, changes. Each
 round writes the list of added, resized, moved and rewired cells to ``eco_changes.txt`` in its reports folder.
 
-``make bank-views`` writes the bank's LEF, GDS and Liberty views from the second round's result. Sign-off
-(``signoff/scu_bank.toml``) judges that result and holds it to the routed bank by its ``[frozen]`` table: the logic
-may differ only by sizes and buffers, and the ports, pins and outline must be unchanged.
+Sign-off of the ECO result (``signoff/scu_bank_eco.toml``) holds it to the routed bank by its ``[frozen]`` table: the
+logic may differ only by sizes and buffers, and the ports, pins and outline must be unchanged. Taking the ECO result
+into the hand-off means pointing ``make bank-views`` and ``signoff/scu_bank.toml`` at the second round's folder.
 
 Router stops
 ------------

@@ -4,7 +4,6 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECKS_OUT := build/checks
 CHECKS_THREADS ?= 4
 CHECKS_BANK := build/flow/scu_bank/results/asap7/scu_bank/base
-CHECKS_BANK_ECO := build/flow/scu_bank/eco/results/asap7/scu_bank/round2
 CHECKS_TOP := build/flow/scu/results/asap7/scu/base
 CHECKS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_TT_LIBS := $(foreach lib,$(wildcard $(CHECKS_LIB_DIR)/asap7sc7p5t_*_TT_*.lib*),$(if $(findstring _SRAM_,$(lib)),,$(lib)))
@@ -15,13 +14,12 @@ CHECKS_RTL_CELLS := ICGx2_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L
 CHECKS_BENCH := tb/scu_ref_pkg.sv tb/scu_tb.sv
 CHECKS_MACRO_MODEL := models/scu_sram_trace_pkg.sv models/fakeregfile_128x64.sv
 
-# Final views of both levels, the bank's from its timing ECO. The ECO keeps
-# the scan chains as they were stitched, so their report comes from the
-# bank's own flow. Name other views on the command line, for example
+# Final views of both levels. Name other views on the command line, for
+# example
 # CHECKS_BANK_DB=$(CHECKS_BANK)/3_place.odb before the bank is routed.
-CHECKS_BANK_DB ?= $(CHECKS_BANK_ECO)/6_final.odb
-CHECKS_BANK_NETLIST ?= $(CHECKS_BANK_ECO)/6_final.v
-CHECKS_BANK_SPEF ?= $(CHECKS_BANK_ECO)/6_final.spef
+CHECKS_BANK_DB ?= $(CHECKS_BANK)/6_final.odb
+CHECKS_BANK_NETLIST ?= $(CHECKS_BANK)/6_final.v
+CHECKS_BANK_SPEF ?= $(CHECKS_BANK)/6_final.spef
 CHECKS_BANK_CHAINS ?= $(CHECKS_BANK)/scan_chains.tsv
 CHECKS_TOP_DB ?= $(CHECKS_TOP)/6_final.odb
 CHECKS_TOP_NETLIST ?= $(CHECKS_TOP)/6_final.v

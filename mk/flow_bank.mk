@@ -186,7 +186,7 @@ $(BANK_ECO_REPORTS)/eco_summary.txt: $(BANK_ECO_RESULTS)/6_final.gds flow/common
 		RUN_LOG_NAME_STEM=eco_report REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef REPORT_STAGE=eco \
 		REPORT_PROPAGATED=1 IMAGE_MODULES="$(BANK_IMAGE_MODULES)" QT_QPA_PLATFORM=offscreen
 
-# Views for the top from the ECO result: LEF, GDS and a Liberty model for
+# Views for the top from the routed bank: LEF, GDS and a Liberty model for
 # each corner, each model written in a session of its own
 .PHONY: bank-views
 BANK_VIEW_LIBS_slow = $$(SLOW_LIB_FILES)
@@ -195,17 +195,17 @@ BANK_VIEW_LIBS_fast = $$(FAST_LIB_FILES)
 
 bank-views: $(BANK_WORK)/scu_bank.gds
 
-$(BANK_WORK)/scu_bank.gds: $(BANK_ECO_RESULTS)/6_final.gds flow/common/write_views.tcl
+$(BANK_WORK)/scu_bank.gds: $(BANK_RESULTS)/6_final.gds flow/common/write_views.tcl
 	@for corner in slow typical fast; do \
 		echo "bank: $$corner view"; \
 		libs='$(BANK_VIEW_LIBS_slow)'; \
 		[ $$corner = typical ] && libs='$(BANK_VIEW_LIBS_typical)'; \
 		[ $$corner = fast ] && libs='$(BANK_VIEW_LIBS_fast)'; \
-		$(BANK_ECO_ORFS) FLOW_VARIANT=round2 run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+		$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" \
 			VIEW_DIR=$(CURDIR)/$(BANK_WORK) || exit 1; \
 	done
-	cp $(BANK_ECO_RESULTS)/6_final.gds $@
+	cp $(BANK_RESULTS)/6_final.gds $@
 
 bank-clean:
 	rm -rf $(BANK_WORK)

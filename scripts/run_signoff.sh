@@ -66,13 +66,12 @@ signoff_level() {
   [ "$status" -eq 0 ] && [[ $verdict == "SIGNOFF PASS"* ]]
 }
 
-# Build the bank through its ECO and views, then the top, one stage at a
-# time so that a failure names its stage. The top's synthesis needs no bank
+# Build the bank and its views, then the top, one stage at a time so that
+# a failure names its stage. The top's synthesis needs no bank
 # view, so it runs even when the bank fails.
 check bank_place make bank-place NUM_CORES=8
 check_after bank_place bank_final make bank-final NUM_CORES=8
-check_after bank_final bank_eco make bank-eco NUM_CORES=8
-check_after bank_eco bank_views make bank-views NUM_CORES=8
+check_after bank_final bank_views make bank-views NUM_CORES=8
 check top_synth make top-synth
 check_after "top_synth bank_views" top_floorplan make top-floorplan
 check_after top_floorplan top_place make top-place
@@ -84,22 +83,22 @@ check_after top_route top_final make top-final
 # Sign-off of the bank, then of the top, whose levels check reads the
 # bank's run, so the two never overlap
 signoff_group() {
-  check_after bank_eco scu_bank_signoff signoff_level signoff/scu_bank.toml -j 4 --out build/signoff/scu_bank
+  check_after bank_final scu_bank_signoff signoff_level signoff/scu_bank.toml -j 4 --out build/signoff/scu_bank
   check_after "top_final bank_views" scu_signoff signoff_level signoff/scu.toml -j 4 --out build/signoff/scu
 }
 
 # Flat timing, four single-threaded sta sessions
 timing_group() {
-  check_after "top_final bank_eco" flat_timing make top-flat-timing
+  check_after "top_final bank_final" flat_timing make top-flat-timing
 }
 
 # Own checks of the final netlists
 netlist_group() {
   check four_state make check-four-state CHECKS_OUT=build/signoff/checks
-  check_after "top_final bank_eco" four_state_gates make check-four-state-gates CHECKS_OUT=build/signoff/checks
-  check_after "top_final bank_eco" scan make check-scan CHECKS_OUT=build/signoff/checks
-  check_after "top_final bank_eco" slvt make check-slvt CHECKS_OUT=build/signoff/checks
-  check_after "top_final bank_eco" idle_power make check-idle-power CHECKS_OUT=build/signoff/checks CHECKS_THREADS=4
+  check_after "top_final bank_final" four_state_gates make check-four-state-gates CHECKS_OUT=build/signoff/checks
+  check_after "top_final bank_final" scan make check-scan CHECKS_OUT=build/signoff/checks
+  check_after "top_final bank_final" slvt make check-slvt CHECKS_OUT=build/signoff/checks
+  check_after "top_final bank_final" idle_power make check-idle-power CHECKS_OUT=build/signoff/checks CHECKS_THREADS=4
 }
 
 # Floorplan checks of both levels, and the checks on their bad inputs

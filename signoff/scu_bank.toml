@@ -4,18 +4,11 @@ design = "designs/scu_bank.json"
 
 [vars]
 flow = "build/flow/scu_bank/results/asap7/scu_bank/base"
-eco = "build/flow/scu_bank/eco/results/asap7/scu_bank/round2"
 
 [files]
 synth = "$flow/1_2_yosys.v"
-odb = "$eco/6_final.odb"
-gds = "$eco/6_final.gds"
-
-# The timing ECO sizes cells and adds buffers on the routed bank, and
-# changes neither its function nor its boundary
-[frozen]
-start = "$flow/6_final.odb"
-keep = ["logic", "ports", "pins", "pin_order", "outline"]
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # Modes
 [[mode]]
@@ -26,7 +19,7 @@ sdc = ["constraints/scu_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/scu_bank_shift.sdc"]
 
-# Register files, four for keys and four for partial sums
+# Register files, one for keys and one for partial sums in each way
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"

@@ -11,3 +11,8 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
+
+# Keep the gated and the free branches of the spine at the same number of
+# levels. Without it the free flops came about 100 ps ahead of the gated
+# ones at the fast corner, and hold repair took 6,281 buffers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels

@@ -1,8 +1,10 @@
 # Top clock tree completion
 
-# Drive each bank's clock pin from the clock port through a buffer near the
-# port and one beside the pin, apart from the spine's tree. The bank's own
-# tree, which its Liberty view gives as insertion delay, follows this branch.
+# Drive each bank's clock pin from the clock port through a buffer at the
+# centre of the four pins and one beside each pin, apart from the spine's
+# tree. The centre keeps the four branches equal, so that every bank's
+# flops see the same latency. The bank's own tree, which its Liberty view
+# gives as insertion delay, follows this branch.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -13,12 +15,17 @@ set port_net [$port getNet]
 set root_master [$db findMaster BUFx24_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx12_ASAP7_75t_L]
 
-# Place the branch root just inside the core below the port
+# Place the branch root on the die's axis, level with the middle of the
+# bank clock pins
 set root [odb::dbInst_create $block $root_master bank_clock_root]
-set port_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-$root setLocation [expr {[$port_box xMin] - [$root_master getWidth] / 2}] \
-    [expr {[$core yMax] - 4 * $row_height}]
+set pin_y 0
+foreach entry $::bank_clock_pins {
+    lassign $entry bank pin registers
+    lassign [[[$block findInst $bank] findITerm $pin] getAvgXY] found x y
+    set pin_y [expr {$pin_y + $y / double([llength $::bank_clock_pins])}]
+}
+$root setLocation [expr {round($die_center - [$root_master getWidth] / 2)}] [expr {round($pin_y)}]
 $root setPlacementStatus PLACED
 [$root findITerm A] connect $port_net
 set branch [odb::dbNet_create $block bank_clock_branch]
