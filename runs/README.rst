@@ -20,7 +20,7 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - Area (um2)
      - Cells
    * - bank-trial (placement)
-     - ``scu_bank``
+     - ``scu_bank``, 4 ways
      - a13abab
      - placement
      - +14.9
@@ -31,7 +31,7 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 6,027
      - 24,368 + 2,439 taps
    * - bank-trial (clock tree)
-     - ``scu_bank``
+     - ``scu_bank``, 4 ways
      - a13abab
      - clock tree
      - +11.3
@@ -42,7 +42,7 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 6,479
      - 26,890 + taps
    * - bank-trial (final)
-     - ``scu_bank``
+     - ``scu_bank``, 4 ways
      - a13abab
      - routed, GDS
      - -4.5
@@ -53,7 +53,7 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 6,501
      - 27,189 + taps
    * - top-trial (placement)
-     - ``scu``
+     - ``scu``, 4-way banks
      - a47c752
      - placement, on a placeholder bank view
      - +43.9
@@ -64,7 +64,7 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 6,168 (spine cells)
      - 33,451 + 2,988 taps
    * - top-trial (global route)
-     - ``scu``
+     - ``scu``, 4-way banks
      - c2fc71c
      - global route on the real bank views; detailed route stopped
      - +10.4
@@ -74,6 +74,28 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 16,871 (unfinished)
      - 7,303 (spine cells)
      - 42,704
+   * - bank (placement)
+     - ``scu_bank``, 2 ways
+     - 0c002b2
+     - placement
+     - +40.8
+     - 0
+     - -7.3 (before the tree)
+     -
+     -
+     - 3,879
+     - 17,388 + 1,607 taps
+   * - bank (final)
+     - ``scu_bank``, 2 ways
+     - 0c002b2
+     - routed, GDS, views
+     - +25.4
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 4,243
+     - 19,880 + taps
 
 Records
 -------
@@ -81,3 +103,4 @@ Records
 - :doc:`bank_trial` takes the bank from its first synthesis to GDS.
 - :doc:`top_trial` places the spine around four bank copies.
 - :doc:`cell_count` gives the first synthesis counts of both levels and the choice of ways.
+- :doc:`bank` takes the 2-way bank to GDS and through sign-off.
