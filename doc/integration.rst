@@ -167,10 +167,10 @@ level.
      - Timing models of the ports at the slow and fast corners
    * - Netlist
      - ``scu``
-     - Flat gate-level Verilog with scan inserted
+     - Gate-level Verilog of the top and the bank in one file, with scan inserted
    * - SPEF
-     - ``scu``
-     - Extracted parasitics at each corner
+     - ``scu``, ``scu_bank``
+     - Extracted parasitics of each final layout. For flat timing the bank's file is read once for each copy
    * - SDC
      - ``scu``, ``scu_bank``
      - Constraints for the functional and scan shift modes, and the bank's port budgets

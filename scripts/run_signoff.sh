@@ -79,6 +79,7 @@ check_after top_place top_cts make top-cts
 check_after top_cts top_grt make top-grt
 check_after top_grt top_route make top-route
 check_after top_route top_final make top-final
+check_after top_final handoff make handoff
 
 # Sign-off of the bank, then of the top, whose levels check reads the
 # bank's run, so the two never overlap

@@ -1,0 +1,21 @@
+name,figure,value
+scu_bank,bench_even_elements_per_cycle,4
+scu_bank,bench_flush_cycles,273
+scu_bank,bench_idle_end_ns,2696.6
+scu_bank,bench_idle_start_ns,814.6
+scu_bank,bench_latency_cycles,9
+scu_bank,bench_load_end_ns,4955
+scu_bank,bench_load_start_ns,3073
+scu_bank,bench_random_elements_per_cycle,3.327
+scu_bank,cell_area_um2,3072.75
+scu_bank,core_area_um2,7413.73
+scu_bank,die_area_um2,7790.36
+scu_bank,excepted_endpoints,0
+scu_bank,exceptions,2
+scu_bank,hold_slack_ns,0.003186
+scu_bank,period_ns,0.941
+scu_bank,power_mw,28.7943
+scu_bank,setup_slack_ns,0.025406
+scu_bank,synth_cells,17721
+scu_bank,timed_endpoints,16996
+scu_bank,wire_length_um,114929
