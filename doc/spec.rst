@@ -504,8 +504,8 @@ opens every clock gate, and both clocks run at 10 ns. The first synthesis fixes 
 Floorplan
 ---------
 
-The die is a rectangle with a vertical spine in the middle and two banks on each side, 246.7 by 192.0 um. The outline
-is fixed at RTL freeze from the measured areas.
+The die is a rectangle with a vertical spine in the middle and two banks on each side, 246.672 by 191.97 um
+(47,354 um2). The outline was fixed at RTL freeze from the measured areas (see RTL freeze below).
 
 .. list-table::
    :header-rows: 1
@@ -781,6 +781,31 @@ Targets and results
      - not yet measured
 
 Measured figures are filled in from the testbench log and the records in runs/.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at 2 ways, as of the commit that added the directed cases for review rows W1 and W2.
+Later RTL changes need a reason from a report, a review or a failing test, and take the route of an ECO (eco/). The
+outline that the frozen RTL gives is the one above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 246.672 x 191.97 um, 47,354 um2
+   * - Core
+     - 46,288 um2, 2.16 um inside the north and south edges
+   * - Bank
+     - 88.236 x 88.29 um, 52.3% placed (53% planned), 57.2% after routing
+   * - Spine
+     - 70.2 um wide, 6,151 um2 of placed cells in 13,173 um2 (46.7%)
+   * - Channels between the north and south banks
+     - 11.07 um
+
+The outline is ready to join the limits as the goal on ``die_area_um2``.
 
 Protocol models
 ---------------
