@@ -163,4 +163,20 @@ top-flat-timing:
 	fi; \
 	echo "top-flat-timing: PASS"
 
-.PHONY: top-synth top-floorplan top-place top-early top-cts top-grt top-route top-final top-flat-timing
+# Show flat timing failing on the functional constraints with the core
+# clock cut to 600 ps
+top-flat-timing-bad:
+	@mkdir -p $(TOP_FLAT_OUT)/bad
+	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(TOP_FLAT_LIBS_slow)" FLAT_SDC=tests/cases/flat_timing_short_period.sdc \
+		FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+		FLAT_BANK_NETLIST=$(TOP_BANK_RESULTS)/6_final.v FLAT_BANK_SPEF=$(TOP_BANK_RESULTS)/6_final.spef \
+		FLAT_OUT=$(TOP_FLAT_OUT)/bad sta -no_splash -exit scripts/flat_timing.tcl > $(TOP_FLAT_OUT)/bad/run.log 2>&1; then \
+		echo "top-flat-timing-bad: flat timing passed a 600 ps clock"; exit 1; \
+	elif ! grep -q "flat_timing: FAIL func slow  setup" $(TOP_FLAT_OUT)/bad/run.log; then \
+		echo "top-flat-timing-bad: flat timing did not reach a verdict"; tail -5 $(TOP_FLAT_OUT)/bad/run.log; exit 1; \
+	else \
+		grep "flat_timing: FAIL" $(TOP_FLAT_OUT)/bad/run.log; \
+		echo "top-flat-timing-bad: flat timing failed on the short period, as it must"; \
+	fi
+
+.PHONY: top-synth top-floorplan top-place top-early top-cts top-grt top-route top-final top-flat-timing top-flat-timing-bad

@@ -91,6 +91,7 @@ signoff_group() {
 # Flat timing, four single-threaded sta sessions
 timing_group() {
   check_after "top_final bank_final" flat_timing make top-flat-timing
+  check_after "top_final bank_final" flat_timing_fails_on_bad_input make top-flat-timing-bad
 }
 
 # Own checks of the final netlists
