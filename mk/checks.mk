@@ -14,6 +14,10 @@ CHECKS_RTL_CELLS := ICGx2_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L
 CHECKS_BENCH := tb/scu_ref_pkg.sv tb/scu_tb.sv
 CHECKS_MACRO_MODEL := models/scu_sram_trace_pkg.sv models/fakeregfile_128x64.sv
 
+# The testbench's reference model reads the way count from the bank's
+# package, which no netlist carries
+CHECKS_BANK_PACKAGE := rtl/scu_bank_pkg.sv
+
 # Final views of both levels. Name other views on the command line, for
 # example
 # CHECKS_BANK_DB=$(CHECKS_BANK)/3_place.odb before the bank is routed.
@@ -69,7 +73,7 @@ check-slvt:
 # stay the same.
 check-idle-power:
 	python3 scripts/idle_power.py --out $(CHECKS_OUT)/idle_power --threads $(CHECKS_THREADS) \
-		--design $(CHECKS_MACRO_MODEL) $(CHECKS_TOP_NETLIST) $(CHECKS_BANK_NETLIST) \
+		--design $(CHECKS_BANK_PACKAGE) $(CHECKS_MACRO_MODEL) $(CHECKS_TOP_NETLIST) $(CHECKS_BANK_NETLIST) \
 		--netlist $(CHECKS_TOP_NETLIST) $(CHECKS_BANK_NETLIST) --model-liberty $(CHECKS_TT_LIBS) \
 		--bench $(CHECKS_BENCH) --include tb --period 0.941 \
 		--power-top scu --power-netlist $(CHECKS_TOP_NETLIST) $(CHECKS_BANK_NETLIST) \
@@ -79,7 +83,7 @@ check-idle-power:
 # The same for bank 0 alone, with the spine as RTL
 check-idle-power-bank:
 	python3 scripts/idle_power.py --out $(CHECKS_OUT)/idle_power_bank --threads $(CHECKS_THREADS) \
-		--design $(CHECKS_MACRO_MODEL) $(CHECKS_BANK_NETLIST) $(CHECKS_SPINE_RTL) \
+		--design $(CHECKS_BANK_PACKAGE) $(CHECKS_MACRO_MODEL) $(CHECKS_BANK_NETLIST) $(CHECKS_SPINE_RTL) \
 		--netlist $(CHECKS_BANK_NETLIST) --cells $(CHECKS_RTL_CELLS) --model-liberty $(CHECKS_TT_LIBS) \
 		--bench $(CHECKS_BENCH) --include tb --period 0.941 \
 		--power-top scu_bank --scope u_bank0 --power-netlist $(CHECKS_BANK_NETLIST) \
