@@ -27,9 +27,10 @@ Floorplan
 .. image:: images/top_cts.png
    :width: 400
 
-The picture shows the spine after the clock tree, one colour a unit: ingress FIFO (green, north), unpacker and packer
-(grey and red beside it), fold array (yellow), the four bank queues (cyan, middle), the register groups beside the
-banks (magenta, along the spine's edges) and the APB bridge and registers (dark green, south).
+The picture shows the spine after the clock tree, one colour a unit: ingress FIFO (green, north), packer (red, beside
+it), fold array (yellow), the four bank queues (cyan, middle), the register groups beside the banks (magenta, along
+the spine's edges) and the registers (dark green, south). Grey cells belong to no highlighted unit (the unpacker,
+dispatch, APB bridge, clock and repair buffers).
 
 Results before detailed routing
 -------------------------------

@@ -215,6 +215,11 @@ def edge(expression, name, lines):
     return f"posedge {name}"
 
 
+def release(event):
+    polarity, signal = event.split()
+    return f"{'negedge' if polarity == 'posedge' else 'posedge'} {signal}"
+
+
 def write_model(name, cell, verilator):
     pins = {}
     for pin in cell.find("pin"):
@@ -258,6 +263,22 @@ def write_model(name, cell, verilator):
             lines.append(f"    else {state} <= {next_state};")
         else:
             lines.append(f"    {state} <= {next_state};")
+
+        # Apply the clear and preset again by level once time zero has
+        # settled and at each release. Verilator is two-state, so one that is
+        # active from time zero, or left active when the other lets go, gives
+        # the block above no edge.
+        if verilator and branches:
+            releases = [release(event) for event in events[1:]]
+            lines.append("  initial begin")
+            lines.append("    #0;")
+            lines.append("    forever begin")
+            for position, (condition, value) in enumerate(branches):
+                keyword = "if" if position == 0 else "else if"
+                lines.append(f"      {keyword} ({condition}) {state} = {value};")
+            lines.append(f"      @({' or '.join(releases)});")
+            lines.append("    end")
+            lines.append("  end")
 
     # Latches and state tables are written as a select between the new value
     # and the held one, so that an unknown enable gives an unknown state
@@ -364,7 +385,7 @@ def main():
     parser.add_argument("--netlist", nargs="*", default=[])
     parser.add_argument("--model", nargs="*", default=[], help="files that define the other modules")
     parser.add_argument("--cells", nargs="*", default=[])
-    parser.add_argument("--verilator", action="store_true", help="write latches as always_latch")
+    parser.add_argument("--verilator", action="store_true", help="write models for two-state Verilator runs")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     used, defined, physical = netlist_cells(arguments.netlist + arguments.model)
