@@ -23,7 +23,7 @@ link_design scu
 puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances"
 
 # Read the top's parasitics and the bank's once for each copy
-set banks [get_cells -quiet u_bank*]
+set banks [get_cells -quiet -filter "ref_name == scu_bank" *]
 if {[llength $banks] != 4} {
     puts "flat_timing: FAIL $mode $corner, found [llength $banks] bank instances, expected 4"
     exit 1

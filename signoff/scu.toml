@@ -52,14 +52,20 @@ reason = "asserted asynchronously at the pins and released through a two-stage r
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.request_toggle"]
-to = ["u_regs.u_request_sync"]
 reason = "one toggle per access from pclk, through a two-stage synchronizer into clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.ack_toggle"]
-to = ["u_apb_bridge.u_ack_sync"]
 reason = "one toggle per access from clk, through a two-stage synchronizer into pclk"
+
+# Scan inputs into the banks in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "a bank's scan flops take scan_in only while scan_en is 1, which functional mode holds at 0, and the tester holds scan_in still outside shift"
 
 # APB bridge, held address, data and read response
 [[crossing]]
@@ -86,3 +92,14 @@ input_ns = [0.0, 0.380]
 name = ["ing_rx_ready", "egr_tx_ready"]
 modes = ["func"]
 output_ns = [0.0, 0.380]
+
+# Ports that the design leaves unused
+[[allow]]
+what = "constant_output"
+names = ["egr_flit[16]", "egr_flit[17]", "egr_flit[18]", "egr_flit[19]", "egr_flit[20]", "egr_flit[21]", "egr_flit[22]", "egr_flit[23]", "egr_flit[24]", "egr_flit[25]", "egr_flit[26]", "egr_flit[27]", "egr_flit[28]", "egr_flit[29]", "egr_flit[30]", "egr_flit[31]", "egr_flit[32]", "egr_flit[33]", "egr_flit[34]", "egr_flit[35]", "egr_flit[36]", "egr_flit[37]", "egr_flit[38]", "egr_flit[39]", "egr_flit[40]", "egr_flit[41]", "egr_flit[42]", "egr_flit[43]", "egr_flit[44]", "egr_flit[45]", "egr_flit[46]", "egr_flit[47]"]
+reason = "reserved header bits of the egress flit, zero by the flit format"
+
+[[allow]]
+what = "unread_input"
+names = ["ing_flit[16]", "ing_flit[17]", "ing_flit[18]", "ing_flit[19]", "ing_flit[20]", "ing_flit[21]", "ing_flit[22]", "ing_flit[23]", "ing_flit[24]", "ing_flit[25]", "ing_flit[26]", "ing_flit[27]", "ing_flit[28]", "ing_flit[29]", "ing_flit[30]", "ing_flit[31]", "ing_flit[32]", "ing_flit[33]", "ing_flit[34]", "ing_flit[35]", "ing_flit[36]", "ing_flit[37]", "ing_flit[38]", "ing_flit[39]", "ing_flit[40]", "ing_flit[41]", "ing_flit[42]", "ing_flit[43]", "ing_flit[44]", "ing_flit[45]", "ing_flit[46]", "ing_flit[47]", "apb_addr[0]", "apb_addr[1]", "apb_enable"]
+reason = "The flit format has the ingress header bits 47 to 16 ignored. Registers are word aligned, so the two low address bits are not decoded. The bridge starts an access in its setup phase and ends it with apb_ready, so it never needs apb_enable."
