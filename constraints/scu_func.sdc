@@ -66,8 +66,16 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # ports only get a one-cycle bound in this mode.
 set_max_delay 941 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 941 -ignore_clock_latency -to [get_ports scan_out*]
-# Their hold is timed in shift mode.
-set_false_path -hold -from [get_ports scan_in*]
+# Their hold is timed in shift mode. The flow times it here as well, from
+# the mean clock arrival as in shift mode, because it repairs hold with
+# these constraints alone and left 14 scan inputs into the banks 44 ps short.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+    set_input_delay {*}$core -min 0 [get_ports scan_in*]
+} else {
+    # Scan input hold is signed off in shift mode
+    set_false_path -hold -from [get_ports scan_in*]
+}
+# Scan output hold is signed off in shift mode
 set_false_path -hold -to [get_ports scan_out*]
 
 # APB bridge. Requests and acknowledges cross by toggles through two-stage
