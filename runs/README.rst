@@ -96,6 +96,28 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 0
      - 4,243
      - 19,880 + taps
+   * - top (global route)
+     - ``scu``, 2-way banks
+     - 0854b25
+     - global route
+     - +14.1
+     - 0
+     - +9.8
+     - 0
+     -
+     - 7,076 (spine cells)
+     - 39,915
+   * - top (final)
+     - ``scu``, 2-way banks
+     - 0854b25
+     - routed, GDS, sign-off run
+     - +18.1
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 7,107 (spine cells)
+     - 40,347
 
 Records
 -------
@@ -104,3 +126,4 @@ Records
 - :doc:`top_trial` places the spine around four bank copies.
 - :doc:`cell_count` gives the first synthesis counts of both levels and the choice of ways.
 - :doc:`bank` takes the 2-way bank to GDS and through sign-off.
+- :doc:`top` takes the top on the 2-way bank to GDS, sign-off, flat timing and the project's own checks.

@@ -77,3 +77,80 @@ before its gated ones, which is where most hold buffers go. From the tree's repo
 The banks' flops sit at about 513 ps behind their 344 ps of internal latency, so the register groups beside the banks
 are not balanced to them as the plan asks (review row R11). Setup still closes, because every spine-to-bank and
 bank-to-spine path is registered on both sides, and hold is repaired with buffers.
+
+Routing and final layout
+------------------------
+
+Detailed routing ran alone on 8 threads and converged in 81 minutes at 18.9 GB, with no violation left::
+
+   Number of violations = 25867, 6788, 5914, 280, 43, 0   (iterations 0 to 5)
+
+.. image:: images/top_final.png
+   :width: 400
+
+From the final report, with both corners' parasitics read::
+
+   stage final: core 46288.0 um2, cells 7107.3 um2, macros 31161.4 um2, utilization 82.7%
+   cells 40347, buffers 9192, SLVT share 0.7% of cells
+   setup slow: WNS 18.1 ps, TNS 0.0 ps
+   hold fast: WNS 3.9 ps, TNS 0.0 ps
+      18.1  u_fold/s2_partial[73]$_DFF_P_/QN -> u_queue2/g_entry[2].data[49]$_DFF_P_/D
+
+The stock final report of the flow reads the parasitics once and shows hold at -2.8 ps, which is why the project's own
+report reads them for each corner.
+
+Sign-off and the project's checks
+---------------------------------
+
+``signoff run signoff/scu.toml`` on this layout (6 threads) passed placement, grid, routing, macros, power, IR, LVS,
+equivalence, RTL match, gate-level simulation (24 of 24), bench, coverage, clocks, corners, parasitics, SDC and
+constrained. It failed these, each with its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause and what follows
+   * - slack
+     - hold in shift mode -44 ps (SS), -48 ps (TT and FF), 14 to 18 endpoints, ``scan_in[8]`` to ``u_bank2/scan_in[0]``
+     - The flow repairs hold with the functional constraints alone, which gave the scan inputs no hold check. They
+       now do under the flow, and the next top run repairs them.
+   * - electrical
+     - 19 pins over the fast corner's slew limit, worst ``u_fold/_10053_/A1`` at 0.338 ns against 0.32 ns
+     - High-fanout nets in the fold array. Not yet repaired.
+   * - structure, crossings
+     - reserved flit bits, the low APB address bits and ``apb_enable`` not listed; the APB synchronizer entries named a
+       target that the check does not match; ``scan_in`` into the banks not listed in functional mode
+     - Configuration only. With the entries corrected both pass (structure 7 of 7, crossings 8 of 8).
+   * - exceptions
+     - one false path without a reason right above it
+     - A comment was moved when the scan-input constraint changed during the run. Corrected.
+
+The project's own checks on the final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift through every chain (``make check-scan-top``)
+     - PASS, 25 chains, 25,679 flops through the banks, longest 1,192
+   * - Four-state reset run (``make check-four-state-gates``)
+     - PASS, 0 of 6 control outputs unknown after reset
+   * - SLVT share (``make check-slvt``)
+     - PASS, 0.80% of 119,867 cells
+   * - Idle power ratio (``make check-idle-power``)
+     - PASS, 5.927 mW idle against 68.12 mW full load, 8.70% (typical corner, clock tree counted)
+   * - Top floorplan (``make check-top-floorplan``)
+     - FAIL on one of 13 items: the supply pins are on M6 and M8 at the east and west edges as well as on M9
+   * - Flat timing (``make top-flat-timing``)
+     - FAIL, see below
+
+Flat timing reads both final netlists, the top's parasitics and the bank's once for each copy. Register to register it
+meets setup (+18.1 ps at the slow corner) but misses hold at the fast corner by 10.4 ps from the register group beside
+a bank into its input buffer (``u_port0/req_operand[26]`` to ``u_bank0/u_input/buffer_entry[3].content[26]``), which
+the bank's Liberty view showed as met at the top. The ports miss as well: ingress setup by 56.8 ps and egress hold by
+14.9 ps, because the port budgets count from the mean arrival of every register, and in a flat netlist the 16,000 bank
+flops, clocked about 340 ps after their pins, move that mean. Shift-mode hold misses by 41.1 ps on the scan inputs, as
+in sign-off.
