@@ -209,8 +209,9 @@ Sign-off run
 ------------
 
 ``make signoff`` builds both levels from the sources and then judges them. It takes several hours, so it is not part of
-CI. The bank is built through routing, its timing ECO and the views that the top reads, and the top then through every
-stage to GDS. Each stage keeps its log under build/signoff/logs/. When a stage fails, the stages after it and the checks
+CI. The bank is built through routing and the views that the top reads, and the top then through every stage to GDS
+and the hand-off views. The bank's timing ECO is a stage of its own (``make bank-eco``), outside this run, because the
+routed bank passes sign-off without it. Each stage keeps its log under build/signoff/logs/. When a stage fails, the stages after it and the checks
 that need its results are reported as not run, and every other check still runs.
 
 The checks run in four groups side by side, with at most 14 threads in all.
@@ -221,9 +222,10 @@ The checks run in four groups side by side, with at most 14 threads in all.
    * - Group
      - Checks
    * - Sign-off
-     - ``signoff`` on the bank's ECO result, then on the top, whose levels check reads the bank's run
+     - ``signoff`` on the routed bank, then on the top, whose levels check reads the bank's run
    * - Flat timing
-     - The spine and the four banks on their extracted parasitics, in each mode at the slow and fast corners
+     - The spine and the four banks on their extracted parasitics, in each mode at the slow and fast corners, then the
+       same script on a 600 ps clock, where it must fail
    * - Netlists
      - Four-state reset simulation of the RTL and of the final netlists, scan shift through every chain, SLVT share
        and idle power
@@ -274,7 +276,8 @@ are among the failures.
 Measured figures
 ----------------
 
-These figures come from the final full run and are filled in from the records in runs/. None has been measured yet.
+These figures come from the top's routed layout at commit 0854b25 and its sign-off run, recorded in runs/ (the top
+record). They are not yet from one clean full run of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -282,20 +285,20 @@ These figures come from the final full run and are filled in from the records in
    * - Figure
      - Value
    * - Outline
-     - not yet measured
+     - 246.672 x 191.97 um (47,354 um2), core 46,288 um2
    * - Cell count and area
-     - not yet measured
-   * - Mean ``clk`` latency at the slow and fast corners
-     - not yet measured
-   * - Mean ``pclk`` latency at the slow and fast corners
-     - not yet measured
-   * - Setup and hold slack in each mode
-     - not yet measured
-   * - Scan chain lengths
-     - not yet measured
+     - spine 40,347 cells after routing (7,107 um2), each bank 19,880 cells (3,120 um2) and four macros
+   * - ``clk`` latency at the slow corner
+     - spine registers from 153.3 ps, bank clock pins at 159.9 to 166.5 ps, bank registers up to 503.5 ps behind
+       343.6 ps inside the bank
+   * - Setup and hold slack
+     - functional setup +18.1 ps, functional hold met, shift hold -48 ps on the scan inputs into the banks
+   * - Scan chains
+     - 25 chains: 16 of 1,004 flops through the banks, 8 of 1,189 to 1,192 on ``clk`` in the spine, one of 82 on ``pclk``
    * - Full-load and idle power
-     - not yet measured
+     - standard cells 68.12 mW at full load and 5.93 mW idle (8.70%), typical corner; 129.8 mW in sign-off's power
+       check, macros included
    * - Static IR drop per rail
-     - not yet measured
+     - within the top's 1.75% and the bank's 0.75% in sign-off
    * - Throughput, latency and flush time from the testbench
-     - not yet measured
+     - 4.000 and 3.327 elements a cycle, 9 cycles, 273 cycles
