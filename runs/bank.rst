@@ -58,6 +58,14 @@ ended with 0 violations, against 77 minutes for the 4-way trial bank. The worst 
       25.4  u_pipeline/decide_source[0]$_DFF_P_/QN -> u_pipeline/data_write_word[60]$_DFF_P_/D
      235.4  way[0].u_key_sram/u_macro/rdata_out[51] -> u_pipeline/decide_source[0]$_DFF_P_/D
 
+The clock tree, from the final report at the slow corner, spans from the macros' clock pins to the state flops behind
+their group gates::
+
+   142.9         network latency way[0].u_data_sram/u_macro/rclk
+           382.5 network latency u_state/group[10].age_bits[1][11]$_SDFFCE_PN0P_/CLK
+   142.9   382.5 latency
+           239.6 skew
+
 The fold loop gained 30 ps over the 4-way bank, because its forwarding mux has five sources instead of seven and the
 two data macros sit on either side of one channel. The macro read path has 235 ps of slack against the plan's budget of
 316 ps for it (R6).
