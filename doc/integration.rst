@@ -299,6 +299,6 @@ record). They are not yet from one clean full run of ``make signoff``.
      - standard cells 68.12 mW at full load and 5.93 mW idle (8.70%), typical corner; 129.8 mW in sign-off's power
        check, macros included
    * - Static IR drop per rail
-     - within the top's 1.75% and the bank's 0.75% in sign-off
+     - top 1.29% (VDD) and 1.25% (VSS) against 1.75%, bank 0.41% and 0.28% against 0.75%
    * - Throughput, latency and flush time from the testbench
      - 4.000 and 3.327 elements a cycle, 9 cycles, 273 cycles

@@ -154,3 +154,12 @@ the bank's Liberty view showed as met at the top. The ports miss as well: ingres
 14.9 ps, because the port budgets count from the mean arrival of every register, and in a flat netlist the 16,000 bank
 flops, clocked about 340 ps after their pins, move that mean. Shift-mode hold misses by 41.1 ps on the scan inputs, as
 in sign-off.
+
+A second sign-off run on the same layout, with the corrected configuration and the open items in ``signoff/pending``,
+ended with::
+
+   SIGNOFF OPEN scu (not signed off): 27 passed; open: slack, electrical
+   drop/VDD 1.2906 % (at most 1.75), drop/VSS 1.2481 % (at most 1.75)
+
+Its figures are in runs/signoff.csv. The flat timing and the project's checks were not run again, since neither the
+layout nor the netlists changed.
