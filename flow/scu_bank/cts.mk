@@ -6,7 +6,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_COMMON)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/cts_post.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 20 ps clear. With 10 ps, two scan shift paths came out
+# of routing 0.29 ps short at the fast corner, and hold inside a block reads
+# a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
 
 # Clock wires are estimated on M5 until they are routed
