@@ -30,6 +30,18 @@ if {[llength $regfile]} {
     set_timing_derate -late 1.10 -cell_delay $regfile
 }
 
+# The bank's Liberty view gives each clock-to-output arc from the latest
+# path inside the bank, with no early figure, so at the top a bank output
+# looks up to 17% later than its earliest arrival (411 ps in the view
+# against 340 ps early-derated in flat timing, evict_key at the slow corner).
+# Derate the view's arcs early by 0.80 so that hold at the top counts the
+# bank's earliest outputs. This acts on hold alone: the late derate stays.
+# In flat timing the banks are netlists and no such cell exists.
+set bank_view [get_lib_cells -quiet */scu_bank]
+if {[llength $bank_view]} {
+    set_timing_derate -early 0.80 -cell_delay $bank_view
+}
+
 source /opt/signoff/sdc.tcl
 
 # Ingress link
@@ -69,8 +81,16 @@ set_max_delay 941 -ignore_clock_latency -to [get_ports scan_out*]
 # Their hold is timed in shift mode. The flow times it here as well, from
 # the mean clock arrival as in shift mode, because it repairs hold with
 # these constraints alone and left 14 scan inputs into the banks 44 ps short.
+# The last chain is on pclk, as in shift mode, so its input is timed from
+# pclk's mean arrival, and the others from clk's.
 if {[info exists ::env(SCAN_EN_FREE)]} {
-    set_input_delay {*}$core -min 0 [get_ports scan_in*]
+    set pclk_chain [expr {[llength [get_ports scan_in*]] - 1}]
+    set core_scan_in {}
+    for {set chain 0} {$chain < $pclk_chain} {incr chain} {
+        lappend core_scan_in "scan_in\[$chain\]"
+    }
+    set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+    set_input_delay {*}$apb -min 0 [get_ports "scan_in\[$pclk_chain\]"]
 } else {
     # Scan input hold is signed off in shift mode
     set_false_path -hold -from [get_ports scan_in*]

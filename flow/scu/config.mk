@@ -95,8 +95,11 @@ export SCAN_SYNC_FIRST_STAGE = *stage1*
 
 # Repair slew with a margin at every stage. After extraction the fold
 # array's widest nets came out up to 6% slower at the fast corner than at
-# the slow one, and 19 pins crossed the limit there.
-export SLEW_MARGIN = 15
+# the slow one, and 19 pins crossed the limit there. With 15% one routed
+# net from a queue's head to its register group, which sits at the bank's
+# pins, still reached 0.3264 ns at the slow corner against 0.32, 20% over
+# the repair's target, so the margin is 25%.
+export SLEW_MARGIN = 25
 
 # Routing. Signals stop at M7, and M8 and M9 carry power.
 export MIN_ROUTING_LAYER = M2

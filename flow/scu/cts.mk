@@ -23,3 +23,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export SPINE_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SPINE_DELAY_STEP = 30
 export SPINE_DELAY_LIMIT = 40
+
+# A leaf net whose loads reach further than this from its buffer, in um,
+# gives its far loads a copy of the buffer (cts_post.tcl)
+export CLOCK_LEAF_REACH = 60

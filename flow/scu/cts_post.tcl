@@ -125,5 +125,113 @@ utl::info FLW 994 [format "cts_post: %d delay buffers, register groups at %.1f p
 report_clock_latency_groups stdout clk max
 report_clock_latency_groups stdout clk min
 
+# Split leaf nets that reach too far. A gated branch whose registers sit
+# both north and south of its leaf buffer kept one leaf net over 78 um, and
+# two of its clock pins came out of routing at 63 ps of clock slew at the
+# typical corner, against 60. The far registers of such a net move to a
+# copy of its buffer, fed from the same net and placed at their centre.
+proc split_clock_leaf {net reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+        return 0
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || $input eq "" || [$input getNet] eq "NULL"} {
+        return 0
+    }
+    # Leaf nets only: every load is a register's clock pin or a dummy load
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load_master [[$iterm getInst] getMaster]
+        if {![$load_master isSequential] && ![string match clkload* [[$iterm getInst] getName]]} {
+            return 0
+        }
+        lappend loads $iterm
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far_load {}
+    set far 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $far} {
+            set far $distance
+            set far_load $iterm
+        }
+    }
+    if {$far <= $reach * $dbu} {
+        return 0
+    }
+    # Two groups: the loads nearer the farthest load than the buffer go to
+    # the copy, refined twice by their centres
+    lassign [$far_load getAvgXY] found far_x far_y
+    set near_x $driver_x
+    set near_y $driver_y
+    for {set round 0} {$round < 3} {incr round} {
+        set moved {}
+        set sum_x 0.0
+        set sum_y 0.0
+        set kept_x 0.0
+        set kept_y 0.0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $near_x) + abs($y - $near_y)} {
+                lappend moved $iterm
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            } else {
+                set kept_x [expr {$kept_x + $x}]
+                set kept_y [expr {$kept_y + $y}]
+            }
+        }
+        set kept [expr {[llength $loads] - [llength $moved]}]
+        if {![llength $moved] || !$kept} {
+            break
+        }
+        set far_x [expr {$sum_x / [llength $moved]}]
+        set far_y [expr {$sum_y / [llength $moved]}]
+        set near_x [expr {$kept_x / $kept}]
+        set near_y [expr {$kept_y / $kept}]
+    }
+    if {![llength $moved] || [llength $moved] == [llength $loads]} {
+        return 0
+    }
+    set name [$inst getName]_split
+    set copy [odb::dbInst_create $block $master $name]
+    $copy setLocation [expr {round($far_x)}] [expr {round($far_y)}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [$input getNet]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    utl::info FLW 995 [format "cts_post: clock net %s reached %.1f um, %d of %d loads moved to %s" \
+        [$net getName] [expr {$far / double($dbu)}] [llength $moved] [llength $loads] $name]
+    return 1
+}
+
+set splits 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        incr splits [split_clock_leaf $net $::env(CLOCK_LEAF_REACH)]
+    }
+}
+utl::info FLW 996 "cts_post: $splits clock leaf nets split"
+if {$splits} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Repair against the built tree
 source $::env(FLOW_COMMON)/cts_post.tcl
