@@ -32,14 +32,16 @@ if {[llength $regfile]} {
 
 # The bank's Liberty view gives each clock-to-output arc from the latest
 # path inside the bank, with no early figure, so at the top a bank output
-# looks up to 17% later than its earliest arrival (411 ps in the view
-# against 340 ps early-derated in flat timing, evict_key at the slow corner).
-# Derate the view's arcs early by 0.80 so that hold at the top counts the
-# bank's earliest outputs. This acts on hold alone: the late derate stays.
-# In flat timing the banks are netlists and no such cell exists.
+# looks later than its earliest arrival. On evict_key the routed top read
+# hold 54 ps better than flat timing at the slow corner and 5 ps better at
+# the fast one even with a derate of 0.80. Derate the view's arcs early by
+# 0.75 so that hold at the top counts the bank's earliest outputs at both
+# corners. This acts on hold alone, because the bank is never in a clock
+# path and the late derate stays. In flat timing the banks are netlists and
+# no such cell exists.
 set bank_view [get_lib_cells -quiet */scu_bank]
 if {[llength $bank_view]} {
-    set_timing_derate -early 0.80 -cell_delay $bank_view
+    set_timing_derate -early 0.75 -cell_delay $bank_view
 }
 
 source /opt/signoff/sdc.tcl

@@ -129,7 +129,7 @@ report_clock_latency_groups stdout clk min
 # both north and south of its leaf buffer kept one leaf net over 78 um, and
 # two of its clock pins came out of routing at 63 ps of clock slew at the
 # typical corner, against 60. The far registers of such a net move to a
-# copy of its buffer, fed from the same net and placed at their centre.
+# copy of its buffer, fed from the same net. Nets into clock gates stay.
 proc split_clock_leaf {net reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -150,6 +150,9 @@ proc split_clock_leaf {net reach} {
             continue
         }
         set load_master [[$iterm getInst] getMaster]
+        if {[string match ICG* [$load_master getName]]} {
+            return 0
+        }
         if {![$load_master isSequential] && ![string match clkload* [[$iterm getInst] getName]]} {
             return 0
         }
@@ -203,9 +206,11 @@ proc split_clock_leaf {net reach} {
     if {![llength $moved] || [llength $moved] == [llength $loads]} {
         return 0
     }
+    # Halfway between the buffer and the far loads, so that neither the
+    # feed to the copy nor its own net is the long one
     set name [$inst getName]_split
     set copy [odb::dbInst_create $block $master $name]
-    $copy setLocation [expr {round($far_x)}] [expr {round($far_y)}]
+    $copy setLocation [expr {round(($far_x + $driver_x) / 2)}] [expr {round(($far_y + $driver_y) / 2)}]
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect [$input getNet]
     set copy_net [odb::dbNet_create $block [$net getName]_split]
