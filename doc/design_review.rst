@@ -3,8 +3,9 @@ Archerfish-SCU design review
 
 Each row is a case that broke an earlier version of the specification when it was worked through step by step. The fix
 now stands in the specification and the interface definition. Rows R1 to R11 come from the review of the first plan,
-S1 and S2 from a second reading of it, W1 to W4 from the review of the change from 4 to 2 ways, and C1 to C8 from the
-review of the structural changes that came with the return to 4 ways, where the fix column also says what is still open.
+S1 and S2 from a second reading of it, W1 to W4 from the review of the change from 4 to 2 ways, C1 to C8 from the
+review of the structural changes that came with the return to 4 ways, and C9 to C12 from the review of the changes
+that followed the first routed 4-way top. In the C rows the fix column also says what is still open.
 Testbench runs are named by their ``+test=`` argument. The Murphi models run with ``make model``, and timing and
 floorplan items are covered by placed and routed runs recorded in runs/. The table names the check that covers each
 row. Its results are in runs/ and in the testbench log.
@@ -278,3 +279,48 @@ row. Its results are in runs/ and in the testbench log.
      - The top floorplan check (supply pins on M9 alone). Read on the early 4-way top after the floorplan and after
        the clock tree, VDD and VSS each have one pin of 14 boxes, all on M9, against 12 on M9, 18 on M8 and 4 or 6 on
        M6 on the 2-way top's floorplan. The hook's log gives 56 shapes dropped.
+   * - C9
+     - The bank's Liberty view gives each clocked output from the latest path inside the bank, because the timing
+       model writes no early arc. On the first routed 4-way top the top read +28.5 ps of hold at
+       ``u_port3/victim_key[50]`` at the slow corner, while flat timing of both netlists read -25.8 ps there and
+       -13.9 ps at the fast corner. The top's hold repair therefore never padded the eviction bus.
+     - serious
+     - Both modes' constraints derate the view's cell arcs early by 0.75 (``*/scu_bank``). On the run before the
+       change that factor puts the top 7 ps or more below flat timing at both corners (a first factor of 0.80 left the
+       fast corner 5 ps above it). The derate acts on hold alone, because the view holds clocked outputs and input
+       checks but no combinational arc, and no clock path passes through a bank. Flat timing reads no bank Liberty,
+       so the query matches nothing there. Open: one factor serves both corners, and a cell-delay derate does not
+       reach the view's input check arcs, so hold into the banks rests on flat timing alone.
+     - ``make top-flat-timing`` in both modes at both corners, and the top's sign-off run, which reads the same
+       constraints. See the record of the clean sign-off run.
+   * - C10
+     - Two leaf nets of the gated slot 3 branch of the egress packer reached 101.5 and 78.2 um from their BUFx24,
+       because three of its registers sit about 100 um north of the others. Two clock pins came out of routing at
+       63.0 ps of slew at the typical corner, against 60 ps.
+     - minor
+     - After the spine delay is sized, the top's clock tree hook splits each leaf net whose loads reach more than 60 um
+       from its buffer. The far loads move to a copy of the buffer, fed from the buffer's input net and placed halfway
+       to them, so that the long wire is shared between the two nets (40 to 52 um each on the run before the change).
+       Nets into clock gates are left whole. Open: the register groups' offsets are not measured again inside the
+       hook after the split (flat timing measures them after routing), and sign-off reads clock slew at register
+       pins only, not at the copies' inputs.
+     - The top's sign-off run (clock slew, port skew), ``make top-flat-timing`` (register group offsets) and the
+       hook's lines FLW 995 and FLW 996.
+   * - C11
+     - The routed 4-way top dropped 1.95% on VDD and 1.88% on VSS against its 1.75% share, worst at ``u_bank1`` and
+       ``u_bank3``. Its M8 and M9 straps were 21.6 um apart, as sized at 2 ways, where the drop was 1.29%.
+     - moderate
+     - M8 and M9 straps at 10.8 um, the M7 pitch, with the same 1.6 um width and spacing. Neither layer carries a
+       signal, and the M7 straps and the banks' M6 to M7 connections are unchanged. Note that sign-off feeds each rail
+       over every M9 strap, so half the pitch also doubles the source lines. The figure holds for a parent grid that
+       reaches every M9 strap, as the integration notes ask.
+     - The top's sign-off run (ir, and drc for the added V7 and V8 arrays), and ``make check-top-floorplan``.
+   * - C12
+     - Shift-mode hold on ``scan_in[24]``, the input of the ``pclk`` chain, missed by 11.7 ps in the top's sign-off and
+       10.8 ps in flat timing. The flow timed the hold of every scan input against ``clk``, so this path was never
+       repaired.
+     - moderate
+     - With scan_en free, the flow's functional constraints time ``scan_in[24]`` from the mean arrival of ``pclk``, as
+       shift mode does, and the other 24 scan inputs from that of ``clk``. Sign-off's functional mode still leaves
+       scan input hold untimed, so only the flow's repair changes.
+     - The top's sign-off run (hold in shift mode at both corners), and ``make top-flat-timing`` in shift mode.
