@@ -28,15 +28,15 @@ scu_bank,bench_latency_cycles,9
 scu_bank,bench_load_end_ns,4955
 scu_bank,bench_load_start_ns,3073
 scu_bank,bench_random_elements_per_cycle,3.387
-scu_bank,cell_area_um2,4227.97
+scu_bank,cell_area_um2,4559.12
 scu_bank,core_area_um2,11507.1
 scu_bank,die_area_um2,11975.1
 scu_bank,excepted_endpoints,0
 scu_bank,exceptions,2
-scu_bank,hold_slack_ns,-0.000294
+scu_bank,hold_slack_ns,0.011551
 scu_bank,period_ns,0.941
-scu_bank,power_mw,54.8312
-scu_bank,setup_slack_ns,0.005913
+scu_bank,power_mw,55.0181
+scu_bank,setup_slack_ns,0.008881
 scu_bank,synth_cells,25552
 scu_bank,timed_endpoints,22844
-scu_bank,wire_length_um,186731
+scu_bank,wire_length_um,190521
