@@ -163,6 +163,28 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 0
      - 7,062 (spine cells)
      - 39,330
+   * - clean sign-off run, bank (final)
+     - ``scu_bank``, 4 ways
+     - c53582a
+     - routed, GDS, sign-off run
+     - +8.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,877
+     - 32,361 with taps
+   * - clean sign-off run, top (final)
+     - ``scu``, 4-way banks
+     - c53582a
+     - routed, GDS, sign-off run, flat timing
+     - +26.6
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 7,161 (spine cells)
+     - 40,574 with taps
 
 Records
 -------
@@ -177,4 +199,5 @@ Records
 - :doc:`bank` takes the 4-way bank to GDS and through sign-off.
 - :doc:`top` takes the top on the 4-way bank to GDS, sign-off, flat timing and the project's own checks.
 - :doc:`handoff` collects the hand-off views of those runs.
+- :doc:`signoff_run` gives the one clean ``make signoff`` run at 4 ways, with both levels, flat timing and the own checks.
 - :doc:`release` gives the release bars.
