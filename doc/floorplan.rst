@@ -2,10 +2,10 @@ Archerfish-SCU floorplan note
 =============================
 
 The unit is a rectangle of 289.224 by 234.63 um with a vertical spine in the middle and two copies of the combining
-bank on each side. The figures below are from the routed layouts of the bank (run 2 at commit dcc1b95) and the top
-(final stage at commit adcf9cf), recorded in runs/ (the bank and top records).
+bank on each side. The figures below are from the routed layouts of the clean ``make signoff`` run at commit c53582a,
+recorded in runs/ (the clean sign-off run).
 
-.. image:: ../runs/images/top_final.png
+.. image:: ../runs/images/signoff_top_final.png
    :width: 400
 
 .. list-table::
@@ -29,8 +29,8 @@ bank on each side. The figures below are from the routed layouts of the bank (ru
    * - South edge
      - APB, ``pclk``, ``presetn``, ``scan_en``, ``scan_in`` and ``scan_out``, 134 pins
    * - Power grid
-     - bank: M1 and M2 rails, M5 and M6 straps, supply pins on M6. Top: the same up to M6, M7 straps over the whole die,
-       and an M8 and M9 mesh with the supply pins on M9 alone
+     - bank: M1 and M2 rails, M5 and M6 straps, supply pins on M6. Top: the same up to M6, M7 straps over the whole die
+       at a 10.8 um pitch, and an M8 and M9 mesh at the same pitch with the supply pins on M9 alone (27 shapes a rail)
    * - Layers
      - banks route M1 to M6, the top routes signals up to M7
    * - Bank inside
@@ -45,21 +45,21 @@ bank on each side. The figures below are from the routed layouts of the bank (ru
      - Bank
      - Top
    * - Utilization
-     - 52.6% placed, 56.9% routed
-     - spine cells 6,174 um2 placed, 7,062 um2 routed (43.7% of the spine)
+     - 52.6% placed, 59.8% routed
+     - spine cells 6,176 um2 placed, 7,161 um2 routed (44.3% of the spine)
    * - Clock latency at the slow corner, late
-     - registers and macros 314.4 to 360.3 ps after the bank's clock pin (span 46.0 ps)
-     - spine registers 460.0 to 531.8 ps after the clock pin (span 71.9 ps), behind 5 delay buffers
+     - registers and macros 312.5 to 363.6 ps after the bank's clock pin (span 51.1 ps)
+     - spine registers 449.6 to 538.0 ps after the clock pin (span 88.5 ps), behind 4 delay buffers
    * - Clock latency at the fast corner, early
-     - 166.4 to 200.2 ps (span 33.7 ps)
-     - 240.9 to 286.1 ps (span 45.2 ps)
+     - 166.0 to 202.9 ps (span 36.9 ps)
+     - 230.6 to 293.5 ps (span 62.8 ps)
    * - Across the unit, flat
-     - every register and macro clock pin within 85.6 ps at the slow corner, each register group within 14.1 ps of its
+     - every register and macro clock pin within 93.1 ps at the slow corner, each register group within 21.4 ps of its
        bank's input registers
      -
-   * - Hold buffers
-     - 1,548
-     - 3,614
+   * - Hold buffers inserted
+     - 5,179 (20 ps margin)
+     - 2,264
    * - Static IR drop per rail
      - 0.31% VDD, 0.31% VSS (at most 0.75%)
-     - 1.95% VDD, 1.88% VSS (at most 1.75%), 2.26% with the bank's against 2.5%
+     - 1.41% VDD, 1.37% VSS (at most 1.75%), 1.72% with the bank's against 2.5%

@@ -291,9 +291,8 @@ are among the failures.
 Measured figures
 ----------------
 
-These figures come from the routed bank (run 2, commit dcc1b95) and the top on its views (final stage at commit
-adcf9cf), their sign-off runs and flat timing, recorded in runs/ (the bank and top records). They are not yet from one
-clean full run of ``make signoff``.
+These figures come from the clean ``make signoff`` run at commit c53582a: the routed bank, the top on its views, their
+sign-off runs, flat timing and the own checks, recorded in runs/ (the clean sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -303,23 +302,25 @@ clean full run of ``make signoff``.
    * - Outline
      - 289.224 x 234.63 um (67,861 um2), core 66,611 um2
    * - Cell count and area
-     - spine 39,330 cells after routing (7,062 um2), each bank 27,820 cells (4,299 um2) and eight macros
+     - spine 40,574 cells with taps after routing (7,161 um2), each bank 32,361 cells with taps (4,630 um2) and eight
+       macros
    * - ``clk`` latency at the slow corner
-     - spine registers 460.0 to 531.8 ps after the pin (top's own report), the bank's registers 314.4 to 360.3 ps
-       after the bank's clock pin (bank's own report); in flat timing every register and macro clock pin lies
-       between about 410 and 500 ps (span 85.6 ps)
+     - spine registers 449.6 to 538.0 ps after the pin (top's own report), the bank's registers 312.5 to 363.6 ps
+       after the bank's clock pin (bank's own report); in flat timing every register and macro clock pin lies within
+       a span of 93.1 ps, and each register group within 21.4 ps of its bank's input registers
    * - ``clk`` latency at the fast corner
-     - spine registers 240.9 to 286.1 ps after the pin, bank registers 166.4 to 200.2 ps after the bank's pin
+     - spine registers 230.6 to 293.5 ps after the pin, bank registers 166.0 to 202.9 ps after the bank's pin
    * - Setup and hold slack
-     - top setup +28.6 ps and functional hold +5.5 ps in sign-off, shift hold -11.7 ps on ``scan_in[24]``; bank
-       setup +5.9 ps, hold -0.29 ps on two shift paths; flat setup +5.9 ps, flat hold -25.8 ps (see the top record)
+     - top setup +24.5 ps, functional hold +5.0 ps and shift hold +3.1 ps in sign-off, bank setup +8.9 ps and hold
+       +11.6 ps, flat setup +8.9 ps and flat hold +5.0 ps at the fast corner (see the clean sign-off run)
    * - Scan chains
      - 25 chains: 16 through the banks, 8 on ``clk`` in the spine, one on ``pclk``, 30,923 flops, the longest chain 1,332; ``make check-scan`` shifts through every chain of the final
        netlists
    * - Full-load and idle power
-     - standard cells 67.99 mW at full load and 7.92 mW idle (11.65%) at the slow corner, 79.93 and 6.32 mW
-       (7.91%) at the typical corner, from the workload run on both final netlists with their parasitics
+     - standard cells 69.63 mW at full load and 8.10 mW idle (11.63%) at the slow corner, 81.76 and 6.27 mW
+       (7.67%) at the typical corner, from the workload run on both final netlists with their parasitics
    * - Static IR drop per rail
-     - bank 0.31% (VDD) and 0.31% (VSS) against 0.75%; top 1.95% (VDD) and 1.88% (VSS) against 1.75%, with each macro at 3 mW
+     - bank 0.31% (VDD) and 0.31% (VSS) against 0.75%, top 1.41% (VDD) and 1.37% (VSS) against 1.75%, with each
+       macro at 3 mW and the top fed over every M9 strap
    * - Throughput, latency and flush time from the testbench
      - 4.000 and 3.387 elements a cycle, 9 cycles, 529 cycles

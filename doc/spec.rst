@@ -829,7 +829,7 @@ Targets and results
 
 The measured figures are from the testbench's runs at 4 ways in sign-off's bench check (``signoff run
 signoff/scu.toml --only design,bench``), in which every run passed. The same figures came again from the bench
-check of both levels' sign-off runs on the routed layouts (see the bank and top records).
+check of both levels' sign-off runs on the routed layouts of the clean sign-off run (see its record).
 
 .. list-table::
    :header-rows: 1
@@ -857,11 +857,11 @@ check of both levels' sign-off runs on the routed layouts (see the bank and top 
    * - Idle standard-cell power
      - at most 15% of full load
      -
-     - 11.65% at the slow corner, 7.91% at the typical corner (``make check-idle-power`` on the final netlists)
+     - 11.63% at the slow corner, 7.67% at the typical corner (``make check-idle-power`` on the final netlists)
    * - Static IR drop
      - 0.75% bank, 1.75% top
      -
-     - bank 0.31%, top 1.95% (over its share; see the top record)
+     - bank 0.31%, top 1.41% (see the clean sign-off run)
 
 RTL freeze
 ----------
