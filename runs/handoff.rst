@@ -1,23 +1,21 @@
 Hand-off
 ========
 
-The hand-off views were collected at commit c113ec1 from the routed bank of run 2, the routed top on it and both
-sign-off runs (see the bank and top records), by the collector that ``make handoff`` calls::
+The hand-off views come from the clean sign-off run at commit c53582a (see its record). ``make handoff`` ran inside that
+run, after both sign-off runs, and passed. It was run once more at commit 2efb8ce, whose flow inputs are the same, with
+the top's sign-off folder of the run on the same databases after the stale pending rows were removed, so that the
+manifest carries both levels' passing verdicts::
 
-   python3 scripts/handoff.py --top build/flow/scu/results/asap7/scu/base \
-       --bank build/flow/scu_bank/results/asap7/scu_bank/base --bank-views build/flow/scu_bank \
-       --top-views build/flow/scu/views --top-signoff build/signoff/scu --bank-signoff build/signoff/scu_bank \
-       --out build/handoff
+   make handoff HANDOFF_TOP_SIGNOFF=<folder of that sign-off run>
 
-The top's own views (``scu.lef``, ``scu_slow.lib``, ``scu_fast.lib``) were written first by the flow's view script, one
-corner a session, as ``make handoff`` does. ``make handoff`` itself was not used, because its dependency on the top's
-final stage saw the clock-tree fix of commit adcf9cf and began to rebuild the top; that rebuild was stopped at the
-floorplan, before it reached the routed results. From the collector::
+The stamps of both levels matched, so nothing was rebuilt, and the top's own views (``scu.lef``, ``scu_slow.lib``,
+``scu_fast.lib``), written one corner a session by the flow's view script, were taken as the first collection left them.
+From the collector::
 
-   handoff: bank insertion delay at slow: mean 304.7 ps, 260.9 to 320.9 ps in the Liberty view
-   handoff: bank insertion delay at typical: mean 232.3 ps, 199.7 to 251.1 ps in the Liberty view
-   handoff: bank insertion delay at fast: mean 192.4 ps, 166.0 to 212.8 ps in the Liberty view
-   handoff: PASS, 20 views (542.9 MB) in build/handoff, listed in MANIFEST.txt
+   handoff: bank insertion delay at slow: mean 303.5 ps, 259.6 to 323.8 ps in the Liberty view
+   handoff: bank insertion delay at typical: mean 231.3 ps, 198.9 to 254.1 ps in the Liberty view
+   handoff: bank insertion delay at fast: mean 191.5 ps, 165.5 to 215.9 ps in the Liberty view
+   handoff: PASS, 20 views (560.5 MB) in build/handoff, listed in MANIFEST.txt
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +23,7 @@ floorplan, before it reached the routed results. From the collector::
    * - View
      - Files
    * - GDS
-     - ``scu.gds`` (118 MB)
+     - ``scu.gds`` (121 MB)
    * - Netlist
      - ``scu.v``, the top and the bank in one file
    * - LEF
@@ -38,5 +36,6 @@ floorplan, before it reached the routed results. From the collector::
    * - SDC
      - ``scu_func.sdc``, ``scu_shift.sdc``, ``scu_bank_func.sdc``, ``scu_bank_shift.sdc``, ``scu_bank_budgets.sdc``
 
-The manifest gives each file's size, SHA-256 and run, and both sign-off verdicts (SIGNOFF FAIL at both levels). The
-``make handoff-bad`` case was run on the 2-way results when the collector was written, not on these.
+The manifest gives each file's size, SHA-256 and run, the commit (2efb8ce, clean checkout) and both sign-off verdicts
+(SIGNOFF PASS at both levels). ``make handoff-bad`` was run on these results and failed on the bank's typical SPEF, as
+it must (see the clean sign-off run).
