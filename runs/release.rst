@@ -1,13 +1,27 @@
 Release bars
 ============
 
-``signoff run signoff/scu_bank.toml --release`` was run on the routed bank of run 2 (commit dcc1b95), with its own
-``--out``. Under the release bars nothing may stay open, so the pending list does not apply::
+``signoff run --release`` was run on both levels' configurations against the databases of the clean sign-off run
+(commit c53582a, see its record), each with its own ``--out``. Under the release bars nothing may stay open, and the
+pending list was empty. The bank's run was made at commit 99b481c, after the bank's figures were recorded::
 
-   SIGNOFF FAIL scu_bank (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The one failure is the bank's hold at the fast corner, 0.29 ps short on two scan shift paths (see the bank record).
+The top's run was made at commit 699d54f, beside the run that recorded the top's figures
+(``signoff run signoff/scu.toml --record``, SIGNOFF PASS scu with 29 checks passed). Its record check compared the
+recorded figures::
 
-The release bars were not run on the top. Its ordinary sign-off run already fails checks that are open (see the top
-record and signoff/pending), and under the release bars every open item fails, so that run could only end in SIGNOFF
-FAIL. Release 1.0 goes on from these routed databases, unsigned.
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS scu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels pass the release bars. Release 1.0 goes on from these databases.
+
+New user's pass
+---------------
+
+The README was followed from a fresh clone at commit 2f26ab1, with an empty ``HOME`` and only ``PATH``, ``FLOW_HOME``
+and ``PDK_ROOT`` set. ``make test`` passed (10 checks, the function group in 529 s). ``make model`` ran the three
+models within their five-minute bound (``scu_link`` 77 s, ``scu_link_3`` 114 s, ``scu_bank_pipeline`` 69 s), and
+``make model-bad`` failed both broken models as it must. Every command that the README names exists as a make target
+(``make -n`` on each). ``make handoff`` and the own checks ran inside the clean sign-off run, as the README says.
+``.ci/run`` passed again on a fresh clone of commit 2f88ff9 with an empty ``HOME`` (10 passed, 0 failed).
