@@ -2,8 +2,9 @@ Archerfish-SCU floorplan note
 =============================
 
 The unit is a rectangle of 289.224 by 234.63 um with a vertical spine in the middle and two copies of the combining
-bank on each side. The figures below are from the routed layouts of the clean ``make signoff`` run at commit c53582a,
-recorded in runs/ (the clean sign-off run).
+bank on each side. The figures below are from the routed layouts of the clean ``make signoff`` run at commit c53582a
+and of its repeat at commit 817f611, which made the same databases byte for byte, recorded in runs/ (the clean sign-off
+run).
 
 .. image:: ../runs/images/signoff_top_final.png
    :width: 400

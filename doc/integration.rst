@@ -291,8 +291,9 @@ are among the failures.
 Measured figures
 ----------------
 
-These figures come from the clean ``make signoff`` run at commit c53582a: the routed bank, the top on its views, their
-sign-off runs, flat timing and the own checks, recorded in runs/ (the clean sign-off run).
+These figures come from the clean ``make signoff`` run at commit c53582a and its repeat at commit 817f611, which made
+the same databases byte for byte: the routed bank, the top on its views, their sign-off runs, flat timing and the own
+checks, recorded in runs/ (the clean sign-off run).
 
 .. list-table::
    :header-rows: 1

@@ -185,6 +185,28 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 0
      - 7,161 (spine cells)
      - 40,574 with taps
+   * - clean sign-off repeat, bank (final)
+     - ``scu_bank``, 4 ways
+     - 817f611
+     - routed, GDS, sign-off run; database byte for byte the clean run's
+     - +8.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 6,877
+     - 32,361 with taps
+   * - clean sign-off repeat, top (final)
+     - ``scu``, 4-way banks
+     - 817f611
+     - routed, GDS, sign-off run, flat timing; database byte for byte the clean run's
+     - +26.6
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 7,161 (spine cells)
+     - 40,574 with taps
 
 Records
 -------
@@ -198,6 +220,7 @@ Records
 - :doc:`bench` gives the testbench, coverage and mutants at 4 ways.
 - :doc:`bank` takes the 4-way bank to GDS and through sign-off.
 - :doc:`top` takes the top on the 4-way bank to GDS, sign-off, flat timing and the project's own checks.
-- :doc:`handoff` collects the hand-off views of those runs.
-- :doc:`signoff_run` gives the one clean ``make signoff`` run at 4 ways, with both levels, flat timing and the own checks.
+- :doc:`signoff_run` gives the clean ``make signoff`` runs at 4 ways (the first and its repeat in one invocation), with
+  both levels, flat timing and the own checks.
+- :doc:`handoff` collects the hand-off views of the repeat run.
 - :doc:`release` gives the release bars.

@@ -1,15 +1,16 @@
 Hand-off
 ========
 
-The hand-off views come from the clean sign-off run at commit c53582a (see its record). ``make handoff`` ran inside that
-run, after both sign-off runs, and passed. It was run once more at commit 2efb8ce, whose flow inputs are the same, with
-the top's sign-off folder of the run on the same databases after the stale pending rows were removed, so that the
-manifest carries both levels' passing verdicts::
+The hand-off views come from the repeat of the clean sign-off run, at commit 817f611 (see its record). ``make handoff``
+ran inside that run, after both sign-off runs had ended in SIGNOFF PASS, and passed, so the manifest carries both
+levels' passing verdicts from the same invocation. The top's own views (``scu.lef``, ``scu_slow.lib``,
+``scu_fast.lib``) are written one corner a session by the flow's view script, as are the bank's.
 
-   make handoff HANDOFF_TOP_SIGNOFF=<folder of that sign-off run>
+The first run at commit c53582a collected the views too, with its top verdict SIGNOFF FAIL on the stale pending rows;
+they were collected again at commit 2efb8ce with the top's sign-off folder of the run on the same databases after the
+rows were removed (``make handoff HANDOFF_TOP_SIGNOFF=<folder>``). The repeat's databases are byte for byte the first
+run's, and its netlist ``scu.v`` has the same MD5 sum as that collection's.
 
-The stamps of both levels matched, so nothing was rebuilt, and the top's own views (``scu.lef``, ``scu_slow.lib``,
-``scu_fast.lib``), written one corner a session by the flow's view script, were taken as the first collection left them.
 From the collector::
 
    handoff: bank insertion delay at slow: mean 303.5 ps, 259.6 to 323.8 ps in the Liberty view
@@ -36,6 +37,8 @@ From the collector::
    * - SDC
      - ``scu_func.sdc``, ``scu_shift.sdc``, ``scu_bank_func.sdc``, ``scu_bank_shift.sdc``, ``scu_bank_budgets.sdc``
 
-The manifest gives each file's size, SHA-256 and run, the commit (2efb8ce, clean checkout) and both sign-off verdicts
-(SIGNOFF PASS at both levels). ``make handoff-bad`` was run on these results and failed on the bank's typical SPEF, as
-it must (see the clean sign-off run).
+The manifest gives each file's size, SHA-256 and run, the commit (817f611, clean checkout) and both sign-off verdicts
+(SIGNOFF PASS at both levels, dated 2026-12-25 21:01 and 21:47 UTC, version 1.6d). ``make handoff-bad`` was run on the repeat's results afterwards and
+failed on the bank's typical SPEF, as it must::
+
+   handoff-bad: the hand-off failed on the bank's typical SPEF, as it must

@@ -1,13 +1,19 @@
 Clean sign-off run
 ==================
 
-This run is one ``make signoff`` at commit c53582a, on a fresh clone whose ``build/`` was an empty folder, with 8
-threads for the bank and 12 for the top. It built the 4-way bank from synthesis to GDS and its views, the top on them
+This record holds two runs of ``make signoff``, each on a fresh clone whose ``build/`` was an empty folder, with 8
+threads for the bank and 12 for the top. Each built the 4-way bank from synthesis to GDS and its views, the top on them
 to GDS, then ran ``signoff`` on both levels, flat timing in both modes at both corners, the project's own checks and
-the hand-off collection. The second invocation took 3 h 17 min. The bank's stages up to global routing were made by a first invocation of
-the same command at commit 2f26ab1, which was stopped in the bank's detailed routing when the top's constraints
-changed. The bank's inputs are the same at both commits, so the second invocation took those stages from its stamps
-and made the rest. The checkout stood beside the locked limits, so the lock check compared them.
+the hand-off collection. The checkout stood beside the locked limits, so the lock check compared them.
+
+- The first run, at commit c53582a, took 3 h 17 min in its second invocation. The bank's stages up to global routing
+  were made by a first invocation of the same command at commit 2f26ab1, which was stopped in the bank's detailed
+  routing when the top's constraints changed. The bank's inputs are the same at both commits, so the second invocation
+  took those stages from its stamps and made the rest. Its top verdict was SIGNOFF FAIL on stale pending rows (see
+  Sign-off of the top).
+- The repeat, at commit 817f611, ran as one invocation from the empty folder in 3 h 14 min and ended with every step
+  passed and SIGNOFF PASS at both levels (see Repeat run). Its flow inputs are those of c53582a, and it made both
+  levels' routed databases byte for byte as the first run did, so every figure below stands for both runs.
 
 .. image:: images/signoff_top_final.png
    :width: 400
@@ -251,6 +257,35 @@ Hand-off
 Its manifest names commit 699d54f, because the checkout had been moved on to it for the pending list before the
 collection ran. The flow inputs are the same as at c53582a. It records the top's sign-off verdict of this run (SIGNOFF
 FAIL, on the stale rows) and the bank's (SIGNOFF PASS).
+
+Repeat run
+----------
+
+``make signoff`` at commit 817f611 (the pending list empty, the figures of both levels recorded) ran from an empty
+``build/`` in one invocation::
+
+   == bank_place: pass (316 s)
+   == bank_final: pass (3012 s)
+   == bank_views: pass (68 s)
+   == top_route: pass (3175 s)
+   == flat_timing: pass (128 s)
+   == idle_power: pass (1157 s)
+   == scu_bank_signoff: pass (704 s)
+   == scu_signoff: pass (2780 s)
+   == handoff: pass (65 s)
+   24 passed, 0 failed
+
+   SIGNOFF PASS scu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+(excerpts of the run's step lines; every other step passed too). The top's record check compared the figures recorded
+from the first run's databases (``PASS record 23 of 23 items passed``). Both levels' ``6_final.odb`` have the same MD5
+sums as the first run's (bank ``c1b5b767...``, top ``6fe4b300...``), as do the bank's three Liberty views and the
+top's routed database before the final stage. Of the sign-off figures in both levels' ``report.json``, only the RTL
+simulation time differs (top 5.89 s against 5.02 s, bank 6.73 s against 4.77 s). Flat timing, scan, four-state, SLVT
+and idle power printed the same lines as in the first run. The hand-off views are listed in the hand-off record:
+their manifest names commit 817f611 and both levels' SIGNOFF PASS. The top GDS has the same size as the first run's
+and differs in 990 bytes, all inside the date fields of the library and cell headers (compared record by record).
 
 What was not run
 ----------------
