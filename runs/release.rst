@@ -14,7 +14,16 @@ recorded figures::
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS scu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Both levels pass the release bars. Release 1.0 goes on from these databases.
+Both levels pass the release bars.
+
+The bars were run again on the databases of the repeat run at commit 817f611 (see the clean sign-off run), which
+are byte for byte those above, from that run's checkout with the empty pending list, each with its own ``--out``::
+
+   SIGNOFF PASS scu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS scu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 goes on from the repeat run's databases.
 
 New user's pass
 ---------------
@@ -24,4 +33,5 @@ and ``PDK_ROOT`` set. ``make test`` passed (10 checks, the function group in 529
 models within their five-minute bound (``scu_link`` 77 s, ``scu_link_3`` 114 s, ``scu_bank_pipeline`` 69 s), and
 ``make model-bad`` failed both broken models as it must. Every command that the README names exists as a make target
 (``make -n`` on each). ``make handoff`` and the own checks ran inside the clean sign-off run, as the README says.
-``.ci/run`` passed again on a fresh clone of commit 2f88ff9 with an empty ``HOME`` (10 passed, 0 failed).
+``.ci/run`` passed again on a fresh clone of commit 2f88ff9 with an empty ``HOME`` (10 passed, 0 failed), and on one
+of commit 817f611 (10 passed, 0 failed, 9 min 11 s).
