@@ -224,3 +224,4 @@ Records
   both levels, flat timing and the own checks.
 - :doc:`handoff` collects the hand-off views of the repeat run.
 - :doc:`release` gives the release bars.
+- :doc:`hold_cells` counts the hold repair cells of release 1.0 by level and path class, with their area and power.
