@@ -224,12 +224,14 @@ Sign-off run
 ------------
 
 ``make signoff`` builds both levels from the sources and then judges them. It takes several hours, so it is not part of
-CI. The bank is built through routing and the views that the top reads, and the top then through every stage to GDS
-and the hand-off views. The bank's timing ECO is a stage of its own (``make bank-eco``), outside this run, because its
-views would move under a top that is built on the bank without it. Each stage keeps its log under build/signoff/logs/. When a stage fails, the stages after it and the checks
-that need its results are reported as not run, and every other check still runs.
+CI. The bank is built through routing, its timing ECO (``make bank-eco``, see the ECO folder's notes) and the views
+that the top reads, and the top then through every stage to GDS and the hand-off views. The bank's sign-off runs as
+soon as its ECO has passed, beside the top's flow. Each stage keeps its log under build/signoff/logs/. When a stage
+fails, the stages after it and the checks that need its results are reported as not run, and every other check still
+runs.
 
-The checks run in four groups side by side, with at most 14 threads in all.
+The bank's sign-off takes 3 threads beside the top's flow, which takes 12. Once the top is built, the checks run in four
+groups side by side, with at most 14 threads in all.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +239,7 @@ The checks run in four groups side by side, with at most 14 threads in all.
    * - Group
      - Checks
    * - Sign-off
-     - ``signoff`` on the routed bank, then on the top, whose levels check reads the bank's run
+     - ``signoff`` on the top, after the bank's run, which its levels check reads
    * - Flat timing
      - The spine and the four banks on their extracted parasitics, in each mode at the slow and fast corners, then the
        same script on a 600 ps clock, where it must fail

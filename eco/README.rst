@@ -1,42 +1,39 @@
 Bank timing ECO
 ===============
 
-The timing ECO is a scripted stage on the routed bank, kept for the last violations that a routed bank or the flat
-timing of the unit may show, so that the frozen RTL and flow scripts still rebuild the routed database unchanged. The
-2-way bank passed every layout and timing check of sign-off straight from routing (setup +25.4 ps, hold +3.2 ps), so
-its views and its sign-off take the routed bank, and the ECO is not part of ``make signoff``. Its own sign-off
-configuration is ``signoff/scu_bank_eco.toml``, with the same limits and a ``[frozen]`` table.
+The timing ECO is a scripted stage on the routed bank. Since release 1.1 it is part of ``make signoff``: it runs
+between the bank's final stage and its views, and its second round's result is the bank's final layout. The bank's
+views, its sign-off (``signoff/scu_bank.toml``), flat timing of the unit, the hand-off and the project's own checks
+read that result. The bank's flow repairs hold 10 ps clear at the clock tree and global routing stages, and the ECO
+then brings every bank path to its own margins on the routed bank's extracted parasitics, since flat timing of the
+unit reads paths inside a block a few ps worse than the block alone.
 
-At 2 ways the first round was started once and stopped: it gave the four macros their own clock buffers and added 47
-cells (hold +6.5 ps before routing), and its detailed route met DRT-1231 on one scan flop, routed that cell's nets again
-and still had 633 violations after 25 minutes.
-
-The ECO changes no function and no pin. It carries no RTL or test patch, so this
-folder holds no patch, and a functional ECO would place its patch here for make to apply to a copy of the RTL.
+The ECO changes no function and no pin. It carries no RTL or test patch, so this folder holds no patch, and a
+functional ECO would place its patch here for make to apply to a copy of the RTL.
 
 What the ECO does
 -----------------
 
 The script ``flow/scu_bank/eco.tcl`` reads the routed bank and its extracted parasitics at the slow and the fast
-corner, and then makes these changes:
+corner, and then makes these changes, with the margins of ``flow/scu_bank/eco.mk``:
 
-- Each macro gets a copy of the leaf clock buffer that its two clock pins hang on, so that the 50 fF of those pins no
-  longer slows the clock edge at the registers on the same leaf net.
-- Slew and capacitance are repaired with 10% margin.
+- Each macro whose clock pins still hang on a register leaf net gets a copy of that net's buffer. Since the clock
+  tree stage gives each macro clock pin a buffer of its own, this finds nothing to do.
+- Slew and capacitance are repaired to Liberty's limits, as the flow repairs them.
 - Setup is repaired with 10 ps margin by swapping cells to the faster threshold voltage only. Such a swap keeps the
   footprint, so no net is routed again and the repair is timed on the extracted parasitics.
-- Hold is repaired with 6 ps margin by buffers.
+- Hold is repaired with 6 ps margin, with the library's delay cells HB1xp67 to HB4xp67 freed for that repair alone
+  (``flow/common/hold_repair.tcl``).
 
-New and resized cells are legalized with every other cell locked, the touched nets are routed again, globally and
-then in detail, and the rows are filled. The margins are set in ``flow/scu_bank/eco.mk``.
+Cells that keep their footprint are locked; new cells are legalized with one site clear on each side of every other
+cell. The touched nets lose their wires and are routed again, globally and then in detail, and the rows are filled.
+When no net is touched, nothing is routed again. A round that ends with any violation of the router fails.
 
 Rounds
 ------
 
-The macro clock buffers take load off the register leaf nets, which moves those registers' clock by several
-picoseconds. The first round cannot see that move, because it times the edited clock nets on their old parasitics.
-The same script therefore runs twice. The second round starts from the first round's extracted result, finds no
-macro clock left to change, and repairs setup and hold again on real parasitics.
+The same script runs twice. The second round starts from the first round's extracted result and repairs what the
+first round's own cells and wires left.
 
 .. list-table::
    :header-rows: 1
@@ -54,18 +51,30 @@ macro clock left to change, and repairs setup and hold again on real parasitics.
 Running it
 ----------
 
-You run the ECO with ``make bank-eco``. Each round is followed by the flow's own finishing steps (extraction, final
-netlist, DEF and GDS), and the second round's result gets the stage report ``eco_summary.txt``. A round runs again
-only when the content of its source database, parasitics or constraints, or of the ECO's own files, changes. Each
-round writes the list of added, resized, moved and rewired cells to ``eco_changes.txt`` in its reports folder.
+``make bank-eco`` runs it, and ``make bank-views`` and ``make signoff`` call it. Each round is followed by the flow's
+own finishing steps (extraction, final netlist, DEF and GDS), and the second round's result gets the stage report
+``eco_summary.txt``. A round runs again only when the content of its source database, parasitics or constraints, or
+of the ECO's own files, changes. Each round writes the list of added, resized, moved and rewired cells to
+``eco_changes.txt`` in its reports folder.
 
-Sign-off of the ECO result (``signoff/scu_bank_eco.toml``) holds it to the routed bank by its ``[frozen]`` table: the
-logic may differ only by sizes and buffers, and the ports, pins and outline must be unchanged. Taking the ECO result
-into the hand-off means pointing ``make bank-views`` and ``signoff/scu_bank.toml`` at the second round's folder.
+The bank's sign-off holds the ECO result to the routed bank by the ``[frozen]`` table of ``signoff/scu_bank.toml``:
+the logic may differ only by sizes and buffers, and the ports, pins and outline must be unchanged.
 
-Router stops
-------------
+Router faults and their causes
+------------------------------
 
-The detailed router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not touch. The
-script then destroys the wires of every net of that cell and routes again, up to three times. The router's own count
-of remaining violations is reported, and sign-off's routing check on the final database judges the layout.
+Two faults stopped the ECO's detailed route from converging before release 1.1:
+
+- On the 2-way bank, the router found no access point for two scan-enable pins that the ECO had not touched
+  (DRT-1231), once new hold cells had been placed against their flops. The router chooses the access points of a
+  group of abutting cells together, so a new cell abutting a routed flop changes that flop's group. Destroying the
+  flops' nets routed the large scan-enable net again, and the route stood at 578 violations after two iterations.
+  New cells are now placed with a site clear on each side (``ECO_CELL_GAP``), so that they abut no routed cell.
+- On release 1.0's bank, an ECO of one buffer stood at 391 violations after two iterations of the router, 389 of
+  them metal spacings, most between the clock tree's root nets and the supply rails. Those nets carry a non-default
+  rule of double spacing, which their routed wires met when the bank was routed, but which the ECO's router counts
+  again against the rails. The nets whose wires stand are taken off their rule while the touched nets are routed, and
+  put back on it after. The same ECO of eight cells then stood at 4 violations after two iterations.
+
+The ECO's margins for slew and capacitance were 10% of the limits: on release 1.0's bank that put a buffer on a
+routed enable net of 68 loads, whose limits were met, and routed the whole net again. They are now the limits.

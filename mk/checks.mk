@@ -3,7 +3,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_OUT := build/checks
 CHECKS_THREADS ?= 4
-CHECKS_BANK := build/flow/scu_bank/results/asap7/scu_bank/base
+# The bank's final layout is the result of its ECO's second round, whose
+# scan chains are those that the clock tree stage wrote
+CHECKS_BANK := build/flow/scu_bank/eco/results/asap7/scu_bank/round2
+CHECKS_BANK_FLOW := build/flow/scu_bank/results/asap7/scu_bank/base
 CHECKS_TOP := build/flow/scu/results/asap7/scu/base
 CHECKS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_TT_LIBS := $(foreach lib,$(wildcard $(CHECKS_LIB_DIR)/asap7sc7p5t_*_TT_*.lib*),$(if $(findstring _SRAM_,$(lib)),,$(lib)))
@@ -27,7 +30,7 @@ CHECKS_BANK_PACKAGE ?= rtl/scu_bank_pkg.sv
 CHECKS_BANK_DB ?= $(CHECKS_BANK)/6_final.odb
 CHECKS_BANK_NETLIST ?= $(CHECKS_BANK)/6_final.v
 CHECKS_BANK_SPEF ?= $(CHECKS_BANK)/6_final.spef
-CHECKS_BANK_CHAINS ?= $(CHECKS_BANK)/scan_chains.tsv
+CHECKS_BANK_CHAINS ?= $(CHECKS_BANK_FLOW)/scan_chains.tsv
 CHECKS_TOP_DB ?= $(CHECKS_TOP)/6_final.odb
 CHECKS_TOP_NETLIST ?= $(CHECKS_TOP)/6_final.v
 CHECKS_TOP_SPEF ?= $(CHECKS_TOP)/6_final.spef

@@ -29,7 +29,8 @@ BANK_FLOORPLAN_INPUTS := flow/scu_bank/floorplan.mk flow/scu_bank/pins.tcl flow/
 	flow/common/scan_replace.tcl flow/common/tapcell.tcl flow/common/check_macros.tcl flow/common/check_supplies.tcl
 BANK_PLACE_INPUTS := flow/scu_bank/place.mk flow/scu_bank/global_place.tcl flow/common/scan_stitch.tcl \
 	flow/common/check_constraints.tcl flow/common/check_placed.tcl flow/common/check_supplies.tcl
-BANK_CTS_INPUTS := flow/scu_bank/cts.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl
+BANK_CTS_INPUTS := flow/scu_bank/cts.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl \
+	flow/common/scan_restitch.tcl flow/common/hold_repair.tcl
 
 # Rewrite a stamp only when the hash of its inputs (files, then settings
 # given on the command line) changes, so that a stage reruns on new content
@@ -119,7 +120,7 @@ bank-route: $(BANK_RESULTS)/5_route.odb
 bank-final: $(BANK_REPORTS)/final_summary.txt
 
 $(BANK_STAMPS)/route: $(BANK_RESULTS)/4_cts.odb FORCE
-	$(call bank_stamp,$(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/4_cts.sdc $(BANK_BASE) flow/scu_bank/route.mk,$(BANK_DONT_USE))
+	$(call bank_stamp,$(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/4_cts.sdc $(BANK_BASE) flow/scu_bank/route.mk flow/common/hold_repair.tcl,$(BANK_DONT_USE))
 
 $(BANK_RESULTS)/5_route.odb: $(BANK_STAMPS)/route
 	@echo "bank: routing"
@@ -140,13 +141,17 @@ $(BANK_REPORTS)/final_summary.txt: $(BANK_RESULTS)/6_final.gds flow/common/repor
 		REPORT_PROPAGATED=1 IMAGE_MODULES="$(BANK_IMAGE_MODULES)" QT_QPA_PLATFORM=offscreen
 
 # Timing ECO on the routed bank, in a work folder of its own and in two
-# rounds of the same script. The first gives the macros their own clock
-# buffers, which moves the clock of the registers beside them, so the
-# second repairs timing again on the first round's extracted parasitics.
-# A round reruns only when its source or the ECO's own files change.
+# rounds of the same script. The first repairs the routed bank on its
+# extracted parasitics to the ECO's margins (eco.mk), since flat timing of
+# the unit reads paths inside a block a few ps worse than the block alone;
+# the second repairs again on the first round's extraction what the first
+# round's own cells and wires left. The second round's result is the
+# bank's final layout: its views, its sign-off, flat timing and the own
+# checks read it. A round reruns only when its source or the ECO's own
+# files change.
 .PHONY: bank-eco
 BANK_ECO_CONFIG := flow/scu_bank/eco.mk
-BANK_ECO_INPUTS := $(BANK_BASE) $(BANK_ECO_CONFIG) flow/scu_bank/eco.tcl
+BANK_ECO_INPUTS := $(BANK_BASE) $(BANK_ECO_CONFIG) flow/scu_bank/eco.tcl flow/scu_bank/cts.mk
 BANK_ECO_WORK := $(BANK_WORK)/eco
 BANK_ECO_STAMPS := $(BANK_ECO_WORK)/stamps
 BANK_ECO_ROUND = $(BANK_ECO_WORK)/results/asap7/scu_bank/$(1)
@@ -186,8 +191,8 @@ $(BANK_ECO_REPORTS)/eco_summary.txt: $(BANK_ECO_RESULTS)/6_final.gds flow/common
 		RUN_LOG_NAME_STEM=eco_report REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef REPORT_STAGE=eco \
 		REPORT_PROPAGATED=1 IMAGE_MODULES="$(BANK_IMAGE_MODULES)" QT_QPA_PLATFORM=offscreen
 
-# Views for the top from the routed bank: LEF, GDS and a Liberty model for
-# each corner, each model written in a session of its own
+# Views for the top from the bank after its ECO: LEF, GDS and a Liberty
+# model for each corner, each model written in a session of its own
 .PHONY: bank-views
 BANK_VIEW_LIBS_slow = $$(SLOW_LIB_FILES)
 BANK_VIEW_LIBS_typical = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
@@ -195,17 +200,17 @@ BANK_VIEW_LIBS_fast = $$(FAST_LIB_FILES)
 
 bank-views: $(BANK_WORK)/scu_bank.gds
 
-$(BANK_WORK)/scu_bank.gds: $(BANK_RESULTS)/6_final.gds flow/common/write_views.tcl flow/common/clock_latency.tcl
+$(BANK_WORK)/scu_bank.gds: $(BANK_ECO_RESULTS)/6_final.gds flow/common/write_views.tcl flow/common/clock_latency.tcl
 	@for corner in slow typical fast; do \
 		echo "bank: $$corner view"; \
 		libs='$(BANK_VIEW_LIBS_slow)'; \
 		[ $$corner = typical ] && libs='$(BANK_VIEW_LIBS_typical)'; \
 		[ $$corner = fast ] && libs='$(BANK_VIEW_LIBS_fast)'; \
-		$(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+		$(BANK_ECO_ORFS) FLOW_VARIANT=round2 run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" \
 			VIEW_DIR=$(CURDIR)/$(BANK_WORK) || exit 1; \
 	done
-	cp $(BANK_RESULTS)/6_final.gds $@
+	cp $(BANK_ECO_RESULTS)/6_final.gds $@
 
 bank-clean:
 	rm -rf $(BANK_WORK)

@@ -123,7 +123,7 @@ $(TOP_STAMPS)/final-%: $(TOP_STAMPS)/route-$(TOP_GRT_HASH)
 # Flat timing of the spine and four banks on their extracted parasitics, in
 # one sta session for each mode and corner, the four sessions side by side
 TOP_FLAT_OUT := $(TOP_BUILD)/flat_timing
-TOP_BANK_RESULTS := $(BANK_RESULTS)
+TOP_BANK_RESULTS := $(BANK_ECO_RESULTS)
 TOP_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 top_flat_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT,$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
 	$(TOP_LIB_DIR)/fakeregfile_128x64.lib

@@ -2,7 +2,7 @@
 
 HANDOFF := build/handoff
 HANDOFF_TOP ?= $(TOP_RESULTS)
-HANDOFF_BANK ?= $(BANK_RESULTS)
+HANDOFF_BANK ?= $(BANK_ECO_RESULTS)
 HANDOFF_BANK_VIEWS ?= $(BANK_VIEWS)
 HANDOFF_TOP_VIEWS ?= $(TOP_BUILD)/views
 HANDOFF_TOP_SIGNOFF ?= build/signoff/scu
@@ -21,7 +21,7 @@ handoff_collect = python3 scripts/handoff.py --top $(HANDOFF_TOP) --bank $(HANDO
 # first. The script stops when a sign-off folder holds another layout.
 handoff: $(TOP_STAMPS)/final-$(TOP_FINAL_HASH) bank-views $(HANDOFF_TOP_VIEWS)/scu_fast.lib
 	$(call handoff_collect,$(HANDOFF_BANK_SIGNOFF),$(HANDOFF)) \
-		--top-stamp $(TOP_STAMPS)/final-$(TOP_FINAL_HASH) --bank-stamp $(BANK_STAMPS)/final
+		--top-stamp $(TOP_STAMPS)/final-$(TOP_FINAL_HASH) --bank-stamp $(BANK_ECO_STAMPS)/round2
 
 # Abstract and timing models of the whole unit for the router chip's
 # floorplan and timing, one session for each corner

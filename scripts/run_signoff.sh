@@ -71,7 +71,14 @@ signoff_level() {
 # view, so it runs even when the bank fails.
 check bank_place make bank-place NUM_CORES=8
 check_after bank_place bank_final make bank-final NUM_CORES=8
-check_after bank_final bank_views make bank-views NUM_CORES=8
+check_after bank_final bank_eco make bank-eco NUM_CORES=8
+check_after bank_eco bank_views make bank-views NUM_CORES=8
+
+# Sign-off of the bank needs only the bank, so it runs with 3 threads
+# beside the top's flow, which takes 12; the top's sign-off waits for it,
+# since its levels check reads the bank's run
+check_after bank_eco scu_bank_signoff signoff_level signoff/scu_bank.toml -j 3 --out build/signoff/scu_bank &
+bank_signoff_pid=$!
 check top_synth make top-synth
 check_after "top_synth bank_views" top_floorplan make top-floorplan
 check_after top_floorplan top_place make top-place
@@ -80,10 +87,10 @@ check_after top_cts top_grt make top-grt
 check_after top_grt top_route make top-route
 check_after top_route top_final make top-final
 
-# Sign-off of the bank, then of the top, whose levels check reads the
-# bank's run, so the two never overlap
+wait "$bank_signoff_pid"
+
+# Sign-off of the top, after the bank's
 signoff_group() {
-  check_after bank_final scu_bank_signoff signoff_level signoff/scu_bank.toml -j 4 --out build/signoff/scu_bank
   check_after "top_final bank_views" scu_signoff signoff_level signoff/scu.toml -j 4 --out build/signoff/scu
 
   # The hand-off takes its parasitics from both sign-off runs, and goes on
@@ -93,17 +100,17 @@ signoff_group() {
 
 # Flat timing, four single-threaded sta sessions
 timing_group() {
-  check_after "top_final bank_final" flat_timing make top-flat-timing
-  check_after "top_final bank_final" flat_timing_fails_on_bad_input make top-flat-timing-bad
+  check_after "top_final bank_eco" flat_timing make top-flat-timing
+  check_after "top_final bank_eco" flat_timing_fails_on_bad_input make top-flat-timing-bad
 }
 
 # Own checks of the final netlists
 netlist_group() {
   check four_state make check-four-state CHECKS_OUT=build/signoff/checks
-  check_after "top_final bank_final" four_state_gates make check-four-state-gates CHECKS_OUT=build/signoff/checks
-  check_after "top_final bank_final" scan make check-scan CHECKS_OUT=build/signoff/checks
-  check_after "top_final bank_final" slvt make check-slvt CHECKS_OUT=build/signoff/checks
-  check_after "top_final bank_final" idle_power make check-idle-power CHECKS_OUT=build/signoff/checks CHECKS_THREADS=4
+  check_after "top_final bank_eco" four_state_gates make check-four-state-gates CHECKS_OUT=build/signoff/checks
+  check_after "top_final bank_eco" scan make check-scan CHECKS_OUT=build/signoff/checks
+  check_after "top_final bank_eco" slvt make check-slvt CHECKS_OUT=build/signoff/checks
+  check_after "top_final bank_eco" idle_power make check-idle-power CHECKS_OUT=build/signoff/checks CHECKS_THREADS=4
 }
 
 # Floorplan checks of both levels, and the checks on their bad inputs

@@ -4,11 +4,19 @@ design = "designs/scu_bank.json"
 
 [vars]
 flow = "build/flow/scu_bank/results/asap7/scu_bank/base"
+eco = "build/flow/scu_bank/eco/results/asap7/scu_bank/round2"
 
+# The bank's final layout is the result of the timing ECO on the routed bank
 [files]
 synth = "$flow/1_2_yosys.v"
-odb = "$flow/6_final.odb"
-gds = "$flow/6_final.gds"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
+
+# The timing ECO sizes cells and adds buffers on the routed bank, and
+# changes neither its function nor its boundary
+[frozen]
+start = "$flow/6_final.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
 
 # Modes
 [[mode]]

@@ -110,6 +110,18 @@ if {[llength $::macro_clock_pins]} {
         [llength $::macro_clock_pins] $register_mean]
 }
 
+# Scan chains in the order of the built clock tree
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    source $::env(FLOW_COMMON)/scan_restitch.tcl
+}
+
+# Hold repair with the library's delay cells
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+    source $::env(FLOW_COMMON)/hold_repair.tcl
+}
+
 # Port budgets count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -12,6 +12,14 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
+# Hold repair may use the library's delay cells (hold_repair.tcl), which
+# the dont-use list bars everywhere else
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# The spine's chains (16 to 24) are ordered anew along the built tree
+# (scan_restitch.tcl), as the bank's are
+export SCAN_RESTITCH = 1
+
 # Keep the gated and the free branches of the spine at the same number of
 # levels. Without it the free flops came about 100 ps ahead of the gated
 # ones at the fast corner, and hold repair took 6,281 buffers.

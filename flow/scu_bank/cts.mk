@@ -6,11 +6,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_COMMON)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/cts_post.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
-# Hold is repaired 20 ps clear. With 10 ps, two scan shift paths came out
-# of routing 0.29 ps short at the fast corner, and hold inside a block reads
-# a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired 10 ps clear, on top of the constraints' 10 ps of hold
+# uncertainty. The few ps that flat timing reads worse inside a block are
+# left to the ECO stage on the routed bank (eco.mk), which repairs every
+# path to its own margins. Release 1.0 repaired 20 ps clear here, which
+# cost about 3,600 buffers against a run at 10 ps.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
+
+# Hold repair may use the library's delay cells (hold_repair.tcl), which
+# the dont-use list bars everywhere else
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Once the tree is built, each scan chain is ordered anew along the tree
+# (scan_restitch.tcl), so that neighbours on a chain share their leaf or
+# as much of their clock path as the chain allows. Between leaves of
+# different gated branches, the constraints' clock derate alone leaves an
+# SDFH's shift path about 8 ps short at the fast corner.
+export SCAN_RESTITCH = 1
 
 # Clock wires are estimated on M5 until they are routed
 export CLOCK_WIRE_LAYER = M5

@@ -126,21 +126,40 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 report_slack "after design repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap" -skip_last_gasp -verbose
 report_slack "after setup repair"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+source $::env(FLOW_COMMON)/hold_repair.tcl
+hold_repair_with_delay_cells repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_slack "after hold repair"
 
-# Legalize only new and resized cells: every other cell is locked in place
+# Legalize only new cells and cells resized to another width: every other
+# cell, a swap of threshold voltage included, is locked in place
 set kept {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth] == [[$inst getMaster] getWidth]} {
         $inst setPlacementStatus LOCKED
         lappend kept $inst
     }
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# New cells keep a site clear on each side of every other cell. Abutted
+# to a routed flop, a new cell joins the flop's group of abutting cells,
+# whose access points the router chooses together: on the 2-way bank the
+# router then found no access point for two untouched scan-enable pins
+# (DRT-1231), and rerouting their large net did not converge.
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $before [$inst getName]]} {
+        lappend placed [$inst getName]
+    }
+}
+if {[llength $placed]} {
+    set_placement_padding -instances [get_cells $placed] -left $::env(ECO_CELL_GAP) -right $::env(ECO_CELL_GAP)
+}
+utl::info FLW 998 "eco: [llength $placed] new cells placed with $::env(ECO_CELL_GAP) sites clear on each side"
 detailed_placement
 foreach inst $kept {
     $inst setPlacementStatus PLACED
@@ -247,8 +266,34 @@ utl::info FLW 994 "eco: wires of $destroyed touched nets destroyed"
 
 # Route the touched nets, globally and then in detail
 global_route -end_incremental
+
+# The clock tree's root nets carry a non-default rule of double spacing.
+# Their routed wires met it when the bank was routed, but the router of an
+# ECO reads them again and counts their spacing to the supply rails
+# against it: on release 1.0's bank, 389 of 391 violations after two
+# iterations of an ECO's detailed route were metal spacings, most of them
+# between the root clock nets and VDD or VSS, and the route did not
+# converge. Without the rule the same ECO stood at 4 violations after two
+# iterations. Nets whose wires stand are taken off
+# their rule while the touched nets are routed, and put back on it after.
+set ruled {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $dirty [$net getName]]} {
+        lappend ruled [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+utl::info FLW 999 "eco: [llength $ruled] routed nets off their non-default rule while the touched nets are routed"
 set drc_report $reports/5_eco_drc.rpt
+file delete -force $drc_report
 set attempts 3
+# With no net touched (no cell added, removed, moved or resized to another
+# footprint, no pin rewired), the routed wires stand as they are
+if {![dict size $dirty]} {
+    utl::info FLW 996 "eco: no net was touched, so nothing is routed again"
+    set attempts 0
+}
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -output_maze $out/eco_maze.log -verbose 1} message]
@@ -285,7 +330,14 @@ if {[file exists $drc_report]} {
     }
     close $channel
 }
-utl::info FLW 995 "eco: $violations router violations after detailed route, see $drc_report"
+if {$violations} {
+    utl::error FLW 995 "eco: $violations router violations after detailed route, see $drc_report"
+}
+utl::info FLW 995 "eco: no router violation after detailed route"
+foreach entry $ruled {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+}
 
 # Fill the rows again and join the new cells to the supplies
 filler_placement $::env(FILL_CELLS)
@@ -293,9 +345,6 @@ global_connect
 check_placement
 report_slack "after routing, before extraction"
 
-# Write the routed database for the finishing steps. The router's own count
-# can stay above zero on the clock root nets, whose non-default spacing it
-# holds against the rails. Sign-off's routing check on the final database
-# judges the layout.
+# Write the routed database for the finishing steps
 file copy -force $source/6_final.sdc $out/5_route.sdc
 write_db $out/5_route.odb
