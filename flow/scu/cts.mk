@@ -26,8 +26,14 @@ export SCAN_RESTITCH = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 
 # Spine delay to the banks' registers, a buffer at a time. The next buffer
-# goes in while the register groups are more than half the last buffer's
-# delay short of the target, the first one taken at the step in ps.
+# goes in while the register groups are more than the last buffer's delay
+# short of the target, the first one taken at the step in ps. With half a
+# buffer's delay, the hold cell recovery's first top took a fifth buffer and
+# put the register groups 11.5 ps after the target: flat timing then read
+# the unit's clock span at 119.2 ps at the slow corner (limit 100 ps) and
+# ingress hold at -15.7 ps at the fast corner, since the unit's mean clock
+# arrival, from which the ports are timed, moved away from the spine's.
+# Release 1.0 had four buffers and its groups 11.6 ps before the target.
 export SPINE_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SPINE_DELAY_STEP = 30
 export SPINE_DELAY_LIMIT = 40

@@ -57,7 +57,9 @@ utl::info FLW 991 "cts_post: [llength $::bank_clock_pins] bank clock pins on the
 # registers. A bank's registers see its clock pin's arrival plus the
 # bank's own tree, which its views give, while the spine's tree alone is
 # far shorter. Buffers go one at a time between the clock port and the
-# spine's tree, each timed before the next.
+# spine's tree, each timed before the next, while the register groups are
+# more than the last buffer's delay short of the target: the spine stays
+# at most one buffer ahead of the banks' inputs, and never after them.
 source $::env(FLOW_COMMON)/clock_latency.tcl
 source $::env(BANK_VIEWS)/scu_bank_slow_clock.tcl
 global_connect
@@ -88,7 +90,7 @@ set delay_master [$db findMaster $::env(SPINE_DELAY_CELL)]
 set delay_net $port_net
 set delays 0
 set step $::env(SPINE_DELAY_STEP)
-while {[dict get $group_arrival mean] < $target - $step / 2.0} {
+while {[dict get $group_arrival mean] < $target - $step} {
     if {$delays >= $::env(SPINE_DELAY_LIMIT)} {
         utl::error FLW 993 "cts_post: $delays delay buffers still leave the register groups before the banks"
     }
