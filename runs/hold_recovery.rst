@@ -1,0 +1,147 @@
+Hold cell recovery (release 1.1 candidate)
+==========================================
+
+This record takes both levels through the flow once more with the changes below, which recover most of the area and
+power that hold repair spent in release 1.0 (see the hold cell record in ``runs/``). No RTL, constraint or test changed.
+The flow inputs are those of commit 07a70f2. The run was made in a working tree whose bank synthesis, floorplan and
+placement came from the repeat clean sign-off run at 817f611: their inputs did not change, so their stamps held, and
+the bank was rebuilt from its clock tree stage on and the top from its floorplan on. Threads were pinned as in
+``make signoff`` (bank 8, top 12).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Why
+   * - The bank repairs hold 10 ps clear at the clock tree and global routing stages, on top of the constraints'
+       10 ps of hold uncertainty (release 1.0: 20 ps)
+     - ``flow/scu_bank/cts.mk``
+     - The 20 ps margin cost about 3,600 buffers against a 10 ps run. The few ps that flat timing reads worse inside
+       a block are left to the ECO, which repairs the routed bank to 6 ps
+   * - Hold repair may use the delay cells HB1xp67 to HB4xp67 (LVT). Setup repair runs first with the dont-use list
+       as it stands, then hold repair with the delay cells freed; synthesis and placement keep the list
+     - ``flow/common/hold_repair.tcl``, the clock tree and global route stages of both levels and the bank's ECO
+     - The list's ``*xp*_ASAP7*`` bars the delay cells with the small logic cells. OpenROAD's hold repair takes the
+       buffer with the most delay for its area, which is now HB4xp67 (0.102 um2, against two or three BUFx2 at
+       0.0729 um2 each)
+   * - Each scan chain is ordered anew once the clock tree is built: depth first along the tree, each leaf's flops
+       together in a serpentine, and at each node the later-arriving branch first. Each chain keeps its flops, ports,
+       port buffers and length, and the top's chain 24 stays on ``pclk``
+     - ``flow/common/scan_restitch.tcl``, in the clock tree stage's hook of both levels
+     - Two thirds of release 1.0's hold area sat on shift paths (see below)
+   * - The bank's timing ECO is a stage of ``make signoff``, between the bank's final stage and its views; its
+       second round's result is the bank's final layout
+     - ``mk/flow_bank.mk``, ``flow/scu_bank/eco.tcl``, ``signoff/scu_bank.toml``, ``mk/checks.mk``,
+       ``mk/flow_top.mk``, ``mk/handoff.mk``, ``scripts/run_signoff.sh``
+     - Flat timing reads hold inside a block a few ps worse than the block alone, so the routed bank is brought to
+       the ECO's margins (setup 10 ps, hold 6 ps) on its own extraction
+   * - The ECO's router faults fixed at their causes (see the ECO folder's notes): new cells keep a site clear of
+       every routed cell, and the clock root nets' non-default rule is lifted while the touched nets are routed
+     - ``flow/scu_bank/eco.tcl``, ``flow/scu_bank/eco.mk``
+     - Release 1.0's bank ECO did not converge: 578 violations after two iterations on the 2-way bank, and 391 on
+       release 1.0's bank in a trial of this session
+
+Why the chains are ordered along the tree
+-----------------------------------------
+
+At the fast corner an SDFHx1's clock-to-QN is about 30 ps and its SI hold time about 5 ps, and the constraints add
+10 ps of hold uncertainty and derate the clock path by 0.95 early and 1.05 late. Two flops on one leaf share their whole
+clock path, so their shift path keeps about 15 ps; between leaves of different gated branches, the derate on the
+unshared clock path (over 100 ps) takes about 10 ps more, and the later leaf's clock can come on top. A first trial
+ordered each chain by the flops' early clock arrival in steps of 8 ps: the bank's clock tree stage still found 3,045
+hold violations and left 2,219 hold cells, 1,896 of them on shift paths, because neighbours in a step sat on different
+branches. Ordered along the tree, the same stage found 1,145 violations and left 349 hold cells, 18 on shift paths.
+In a session of its own on the first trial's clock tree database, ordering the chains along the tree (which took out
+that trial's shift-path hold cells) left 22 of the bank's 5,327 SI pins below 10 ps of hold slack.
+
+Bank
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold cells (um2)
+     - Notes
+   * - clock tree
+     - +12.8
+     - +9.4
+     - 349 (35.39)
+     - Scan chains ordered along the tree: 82, 160, 181 and 182 leaves; 2 buffers of the old order removed.
+       Release 1.0: 5,827 hold cells here
+   * - global route
+     - +10.4
+     - +10.1
+     - 487 (49.38)
+     - No overflow (M2 36.1%, M3 38.1%, M4 25.1%); release 1.0 M2 36.0%, M3 39.4%
+   * - routed (flow report)
+     - +9.3
+     - +0.7
+     - 487 (49.38)
+     - Detailed route 13,031, 2,395, 1,893, 91, 8, 8, 0 violations by iteration (36 minutes); routed utilization
+       56.2% (release 1.0: 59.8%)
+   * - ECO round 1
+     - +18.0
+     - +7.9
+     - 488
+     - One hold cell (HB4xp67) on the shift path that routing left at +0.65 ps, one buffer on a net over its slew
+       limit, one swap to SLVT; the incremental route stood at 143, 15, 7 and 0 violations
+   * - ECO round 2
+     - +17.8
+     - +7.9
+     - 488 (49.48)
+     - Nothing below the margins, so no net was routed again
+
+Hold slack is the flow's own report at the fast corner, with the constraints' derates and uncertainty.
+
+In round 1 the router still stopped once on a pin without an access point (DRT-1231, ``u_sweep/aged_q[111]``'s SE),
+on a flop 40 um from either new cell. The script rerouted that flop's nets, its scan-enable net among them, and the
+route then converged. The cause of that fault was not found; it is listed in the README's open items.
+
+The bank's sign-off on the ECO result (``signoff run signoff/scu_bank.toml --record``) ended in SIGNOFF PASS with 29
+checks passed, the ``frozen`` check now among them (5 of 5 items: the ECO changed only sizes and buffers)::
+
+   PASS  frozen       5 of 5 items passed, 73 s
+   PASS  slack        36 of 36 items passed, 147 s
+   figures: ... cell_area_um2=4150.1 wire_length_um=1.8702e+05 power_mw=54.682 ... setup_slack_ns=0.017809 hold_slack_ns=0.00787 ...
+   SIGNOFF PASS scu_bank: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make check-scan-bank`` flushed the reordered chains on the ECO result::
+
+   PASS scan shift: 4 chains, 5327 flops, longest 1332, at least 256 bits through each
+
+Top, first run
+--------------
+
+The first top on the new bank views (flow inputs of commit 07a70f2) reordered the spine's nine chains along its tree
+(87 to 167 leaves a chain, 8 for the chain on ``pclk``; 28 buffers of the old order removed) and routed clean::
+
+   clock tree:   1,604 hold cells (163.70 um2), 777 on input ports and 681 on paths into or out of the bank copies
+   global route: setup +10.1 ps, hold +10.0 ps, no overflow (M2 25.1%, M3 36.7%, M4 19.5%)
+   routed:       28,580, 7,440, 6,673, 633, 56, 6, 3, 3, 0 violations by iteration (58 minutes)
+   final:        setup +20.6 ps, hold +0.1 ps (flow report); 1,801 hold cells (183.81 um2)
+
+Flat timing of that top failed two items::
+
+   flat_timing: FAIL func slow  clock span 119.2 ps (at most 100 ps at the slow corner)
+   flat_timing: PASS func slow  register group offset 28.8 ps (at most 30 ps at the slow corner)
+   flat_timing: FAIL func fast  hold WNS -15.7 ps TNS -1197.1 ps
+   flat_timing: PASS shift fast  hold WNS 4.3 ps TNS 0.0 ps
+
+The worst hold paths ran from ``ing_flit`` to the ingress registers. The spine's clock tree came out 2.7 ps shorter
+before its delay than in release 1.0 (349.9 against 352.6 ps at the register groups), so after four delay buffers the
+groups stood more than half a buffer short of the target and the flow took a fifth, which put them 11.5 ps after it
+(release 1.0: four buffers, 11.6 ps before it). The whole spine then arrived about 23 ps later, and the unit's span
+grew by as much. The ingress ports are timed from the clock's mean arrival at the registers: in flat timing that mean
+(480.9 ps) counts the banks' registers and stood 37 ps before the mean of the top's own report (518.2 ps), against
+16 ps in release 1.0 (475.4 and 491.5 ps), so the ingress paths that the top's hold repair had padded lost about
+21 ps of hold in flat timing.
+The spine delay now stops while the groups are within one buffer's delay of the target, so that the spine stays ahead
+of the banks' inputs by at most one buffer and never after them (commit 46a11c7), and the top was built again from its
+clock tree stage. This run's sign-off was stopped when flat timing failed.
