@@ -173,7 +173,7 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 0
      - 0
      - 6,877
-     - 32,361 with taps
+     - 32,361 without taps
    * - clean sign-off run, top (final)
      - ``scu``, 4-way banks
      - c53582a
@@ -184,7 +184,7 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 0
      - 0
      - 7,161 (spine cells)
-     - 40,574 with taps
+     - 40,574 without taps
    * - clean sign-off repeat, bank (final)
      - ``scu_bank``, 4 ways
      - 817f611
@@ -195,7 +195,7 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 0
      - 0
      - 6,877
-     - 32,361 with taps
+     - 32,361 without taps
    * - clean sign-off repeat, top (final)
      - ``scu``, 4-way banks
      - 817f611
@@ -206,7 +206,51 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 0
      - 0
      - 7,161 (spine cells)
-     - 40,574 with taps
+     - 40,574 without taps
+   * - hold recovery, bank (clock tree)
+     - ``scu_bank``, 4 ways
+     - 07a70f2
+     - clock tree
+     - +12.8
+     - 0
+     - +9.4
+     -
+     -
+     - 6,454
+     - 26,423 without taps
+   * - hold recovery, bank (final)
+     - ``scu_bank``, 4 ways
+     - 07a70f2
+     - routed, GDS
+     - +9.3
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 6,468
+     - 26,561 without taps
+   * - hold recovery, bank after its ECO
+     - ``scu_bank``, 4 ways
+     - 07a70f2
+     - ECO round 2, GDS, sign-off run
+     - +17.8
+     - 0
+     - +7.9
+     -
+     - 0
+     - 6,468
+     - 26,563 without taps
+   * - hold recovery, first top (final)
+     - ``scu``, 4-way banks
+     - 07a70f2
+     - routed, GDS, flat timing (failed)
+     - +20.6
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 6,977 (spine cells)
+     - 37,373 without taps
 
 Records
 -------
@@ -225,3 +269,4 @@ Records
 - :doc:`handoff` collects the hand-off views of the repeat run.
 - :doc:`release` gives the release bars.
 - :doc:`hold_cells` counts the hold repair cells of release 1.0 by level and path class, with their area and power.
+- :doc:`hold_recovery` takes both levels through the flow again with the hold cell recovery (release 1.1 candidate).

@@ -145,3 +145,34 @@ grew by as much. The ingress ports are timed from the clock's mean arrival at th
 The spine delay now stops while the groups are within one buffer's delay of the target, so that the spine stays ahead
 of the banks' inputs by at most one buffer and never after them (commit 46a11c7), and the top was built again from its
 clock tree stage. This run's sign-off was stopped when flat timing failed.
+
+Top, second run
+---------------
+
+With the spine delay rule of commit 46a11c7 the top was built again from its clock tree stage on the same bank views::
+
+   clock tree:   4 delay buffers, register groups at 484.0 ps against 498.6 ps (release 1.0: 486.9 against 498.5)
+   global route: setup +14.3 ps, hold +9.5 ps, no overflow (M2 25.0%, M3 36.8%)
+   routed:       28,296, 7,241, 6,706, 605, 65, 21, 20, 20, 0 violations by iteration (69 minutes)
+   final:        setup +22.0 ps, hold +3.0 ps (flow report); 1,570 hold cells (160.23 um2)
+
+Flat timing of this top::
+
+   flat_timing: PASS func slow  clock span 96.8 ps (at most 100 ps at the slow corner)
+   flat_timing: PASS func slow  register group offset 10.6 ps (at most 30 ps at the slow corner)
+   flat_timing: PASS func slow  setup WNS 17.8 ps TNS 0.0 ps
+   flat_timing: PASS func slow  hold WNS 5.8 ps TNS 0.0 ps
+   flat_timing: PASS func fast  setup WNS 233.6 ps TNS 0.0 ps
+   flat_timing: FAIL func fast  hold WNS -0.9 ps TNS -1.6 ps
+   flat_timing: PASS shift slow  clock span 64.0 ps (at most 100 ps at the slow corner)
+   flat_timing: PASS shift slow  register group offset 28.5 ps (at most 30 ps at the slow corner)
+   flat_timing: PASS shift slow  hold WNS 33.5 ps TNS 0.0 ps
+   flat_timing: PASS shift fast  hold WNS 7.6 ps TNS 0.0 ps
+
+Two paths fail hold by 0.9 and 0.7 ps at the fast corner in the functional mode, both from ``ing_flit`` (bits 65 and
+56) to ingress entry 4's data registers, through one HB4xp67 and the port's buffer. Flat timing times the port from the
+unit's mean clock arrival, 263.9 ps at the fast corner, 3.5 ps before the mean of the top's own report (267.4 ps); the
+top's hold repair aimed 10 ps clear (the worst at global routing was +9.5 ps), and the flow read +3.0 ps at worst after routing. Hold into the
+banks passed in flat timing in both modes at both corners. This is not fixed in this record: the next step is a hold
+margin at the top that covers the 3.5 ps and the routing's erosion, or an ECO stage at the top, and the clean run after
+it.
