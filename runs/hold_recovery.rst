@@ -156,6 +156,12 @@ With the spine delay rule of commit 46a11c7 the top was built again from its clo
    routed:       28,296, 7,241, 6,706, 605, 65, 21, 20, 20, 0 violations by iteration (69 minutes)
    final:        setup +22.0 ps, hold +3.0 ps (flow report); 1,570 hold cells (160.23 um2)
 
+.. image:: images/hold_top_final.png
+   :width: 320
+
+The picture is the second top after routing, the spine between the outlines of the four bank copies; the bank after its
+ECO is ``images/hold_bank_eco.png``.
+
 Flat timing of this top::
 
    flat_timing: PASS func slow  clock span 96.8 ps (at most 100 ps at the slow corner)
@@ -176,3 +182,78 @@ top's hold repair aimed 10 ps clear (the worst at global routing was +9.5 ps), a
 banks passed in flat timing in both modes at both corners. This is not fixed in this record: the next step is a hold
 margin at the top that covers the 3.5 ps and the routing's erosion, or an ECO stage at the top, and the clean run after
 it.
+
+Sign-off, own checks and figures
+--------------------------------
+
+``signoff run --record`` on both levels of the candidate wrote runs/signoff.csv (the record of this candidate)::
+
+   SIGNOFF PASS scu_bank: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   scu: cell_area_um2=6865.3 wire_length_um=4.1396e+05 power_mw=232.59 setup_slack_ns=0.021186 hold_slack_ns=0.002692
+
+The project's own checks on the candidate's final layouts, run one by one with ``CHECKS_OUT=build/checks_r11``::
+
+   PASS scan shift: 25 chains, 30923 flops, longest 1332, at least 256 bits through each
+   PASS four-state: 0 of 6 control outputs unknown after reset, 0 unknown data samples while valid (424 control and 14 data samples)
+   PASS slvt share: SLVT 0.84% of 143394 standard cells, limit 25%
+   PASS idle power: idle 7.2085 mW is 10.86% of full load 66.3942 mW at ss (scu, limit 15%), 7.11% at tt (5.5522 of 78.0383 mW)
+   PASS top floorplan: 13 checks passed
+   top-flat-timing-bad: flat timing failed on the short period, as it must
+
+The hold cells of the candidate, by ``scripts/hold_cells.py`` on the bank after its ECO and on the second top, and
+their power by ``scripts/hold_power.py`` on the idle power check's activity (run with ``--keep-vcd``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Bank, cells (um2)
+     - Top, cells (um2)
+     - Unit, cells (um2)
+     - Full load, mW
+     - Idle, mW
+   * - scan
+     - 47 (4.80)
+     - 42 (4.29)
+     - 230 (23.49)
+     - 0.014
+     - 0.001
+   * - functional
+     - 117 (11.94)
+     - 141 (14.39)
+     - 609 (62.15)
+     - 0.112
+     - 0.002
+   * - input ports
+     - 258 (26.24)
+     - 796 (81.24)
+     - 1,828 (186.20)
+     - 0.622
+     - 0.340
+   * - macros or bank copies
+     - 66 (6.50)
+     - 591 (60.32)
+     - 855 (86.32)
+     - 0.385
+     - 0.004
+   * - all
+     - 488 (49.48)
+     - 1,570 (160.23)
+     - 3,522 (358.15)
+     - 1.132 (1.71%)
+     - 0.347 (4.81%)
+
+Against release 1.0 (30,123 cells, 2,195.95 um2, 7.35% and 16.74% of the standard cells' power), the unit's hold cells
+take 16.3% of the area, 11.7% of the cells, 22% of the full-load power and 26% of the idle power. The README's table sets the other figures
+beside release 1.0's.
+
+What was not run
+----------------
+
+- No clean ``make signoff`` was run on these flow inputs: the candidate was built stage by stage in a working tree, and
+  flat timing fails, so release 1.1 is not declared.
+- ``make handoff`` was not run on the candidate.
+- The bank's floorplan check (``make bank-check``) was not run again: it reads the bank's placement, whose inputs did
+  not change.
+- The ECO's new guard (a round that ends with router violations fails) was not run on an input that makes it fail.
