@@ -175,13 +175,13 @@ Flat timing of this top::
    flat_timing: PASS shift slow  hold WNS 33.5 ps TNS 0.0 ps
    flat_timing: PASS shift fast  hold WNS 7.6 ps TNS 0.0 ps
 
-Two paths fail hold by 0.9 and 0.7 ps at the fast corner in the functional mode, both from ``ing_flit`` (bits 65 and
-56) to ingress entry 4's data registers, through one HB4xp67 and the port's buffer. Flat timing times the port from the
+Two paths fail hold by 0.9 and 0.7 ps at the fast corner in the functional mode, both from ``ing_flit`` (bits 65 and 56)
+to ingress entry 4's data registers, through one HB4xp67 and the port's buffer. Flat timing times the port from the
 unit's mean clock arrival, 263.9 ps at the fast corner, 3.5 ps before the mean of the top's own report (267.4 ps); the
-top's hold repair aimed 10 ps clear (the worst at global routing was +9.5 ps), and the flow read +3.0 ps at worst after routing. Hold into the
-banks passed in flat timing in both modes at both corners. This is not fixed in this record: the next step is a hold
-margin at the top that covers the 3.5 ps and the routing's erosion, or an ECO stage at the top, and the clean run after
-it.
+top's hold repair aimed 10 ps clear (the worst at global routing was +9.5 ps), and the flow read +3.0 ps at worst after
+routing. Hold into the banks passed in flat timing in both modes at both corners. This is not fixed in this record: the
+next step is a hold margin at the top that covers the 3.5 ps and the routing's erosion, or an ECO stage at the top, and
+the clean run after it.
 
 Sign-off, own checks and figures
 --------------------------------
@@ -245,8 +245,8 @@ their power by ``scripts/hold_power.py`` on the idle power check's activity (run
      - 0.347 (4.81%)
 
 Against release 1.0 (30,123 cells, 2,195.95 um2, 7.35% and 16.74% of the standard cells' power), the unit's hold cells
-take 16.3% of the area, 11.7% of the cells, 22% of the full-load power and 26% of the idle power. The README's table sets the other figures
-beside release 1.0's.
+take 16.3% of the area, 11.7% of the cells, 22% of the full-load power and 26% of the idle power. The README's table
+sets the other figures beside release 1.0's.
 
 What was not run
 ----------------
