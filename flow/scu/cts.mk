@@ -9,7 +9,12 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 15 ps clear. With 10 ps the hold cell recovery's second
+# top kept +3.0 ps after routing, and flat timing read the ingress ports
+# 3.9 ps worse still (-0.9 ps at the fast corner), since it times them from
+# the unit's mean clock arrival, banks' registers counted, which stood
+# 3.5 ps before the spine's own.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
 
 # Hold repair may use the library's delay cells (hold_repair.tcl), which
