@@ -251,6 +251,28 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 0
      - 6,977 (spine cells)
      - 37,373 without taps
+   * - hold recovery, second top (final)
+     - ``scu``, 4-way banks
+     - 46a11c7
+     - routed, GDS, flat timing (failed hold by 0.9 ps)
+     - +22.0
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 6,952 (spine cells)
+     - 37,142 without taps
+   * - hold recovery, third top (final)
+     - ``scu``, 4-way banks
+     - 1eb03a3
+     - routed, GDS, flat timing (failed a register group by 2.7 ps)
+     - +19.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 7,213 (spine cells)
+     - 39,689 without taps
 
 Records
 -------

@@ -183,6 +183,48 @@ routing. Hold into the banks passed in flat timing in both modes at both corners
 next step is a hold margin at the top that covers the 3.5 ps and the routing's erosion, or an ECO stage at the top, and
 the clean run after it.
 
+Top, third run: hold 15 ps clear
+--------------------------------
+
+Commit 1eb03a3 raised the top's hold margin from 10 to 15 ps (``flow/scu/cts.mk``), to cover the 3.5 ps between the
+unit's mean clock arrival and the spine's and the routing's erosion. The top was built again from its clock tree stage on
+the same bank views (working tree, 12 threads)::
+
+   clock tree:   4 delay buffers, register groups at 484.0 ps against 498.6 ps (as in the second run)
+   global route: hold repair ended at +13.4 ps (RSZ-0064 on a scan input of u_ingress), no overflow
+   routed:       22,714, 6,995, 6,636, 504, 51, 14, 14, 0 violations by iteration (81 minutes)
+   final:        setup +19.2 ps, hold +8.7 ps (flow report); 4,119 hold cells (420.39 um2), 2,590 of them (264.34 um2)
+                 on scan shift paths
+
+Flat timing of this top::
+
+   flat_timing: PASS func slow  clock span 77.4 ps (at most 100 ps at the slow corner)
+   flat_timing: FAIL func slow  register group offset 32.7 ps (at most 30 ps at the slow corner)
+   flat_timing: PASS func slow  setup WNS 17.8 ps TNS 0.0 ps
+   flat_timing: PASS func slow  hold WNS 30.4 ps TNS 0.0 ps
+   flat_timing: PASS func fast  setup WNS 230.3 ps TNS 0.0 ps
+   flat_timing: PASS func fast  hold WNS 7.9 ps TNS 0.0 ps
+   flat_timing: PASS shift slow  clock span 63.4 ps (at most 100 ps at the slow corner)
+   flat_timing: PASS shift slow  register group offset 29.9 ps (at most 30 ps at the slow corner)
+   flat_timing: PASS shift slow  hold WNS 33.4 ps TNS 0.0 ps
+   flat_timing: PASS shift fast  hold WNS 12.0 ps TNS 0.0 ps
+
+Hold now passed, and the register groups failed: the spine's registers arrived 17.8 ps earlier at the median than in the
+second run (9,537 spine clock pins compared one by one in sta on both routed databases), while the clock tree stage
+reported the same spine delay and estimates in both. Both routed databases have the same clock tree cells and the same
+four spine delay buffers in the same places (a few clock buffers moved by a site or a row); the difference is the routing of
+``spine_clock_3``, the 104 um net from the last spine delay buffer (a BUFx4 beside the clock port) to the spine tree's
+root buffer ``clkbuf_0_clk`` near the die's centre. In the second run it was routed on M5 (99.7 um), in the third on M7
+(79.7 um) and M5 (19.8 um), and the root buffer's arc read 57.2 ps against 76.9 ps at the slow corner. The clock tree
+stage sizes the spine delay on wires estimated at M5 (``set_wire_rc -clock -layer M5``), and the router was free to take
+clock nets from M4 to M7, so a change elsewhere (here the hold margin) could move the spine by a whole delay buffer.
+From commit 460e974 the top's clock nets are routed on M4 and M5 only (``flow/scu/grt_pre.tcl``, the global route
+stage's hook); the clock port's pin stays on M7.
+
+The 15 ps margin also cost hold cells on the top's own scan shift paths, whose natural hold slack lies between 10 and
+15 ps: 2,590 cells against 42 at 10 ps. The unit's hold area stays within the target (see below), but a margin for the
+ports alone would save most of them; that is not done here.
+
 Sign-off, own checks and figures
 --------------------------------
 
