@@ -30,7 +30,7 @@ TOP_SYNTH_HASH := $(call top_hash,$(TOP_RTL) flow/scu/config.mk constraints/scu_
 TOP_FLOORPLAN_HASH := $(call top_hash,$(TOP_BANK_VIEWS) $(addprefix flow/scu/,pins.tcl banks.tcl pdn.tcl pdn_post.tcl) $(TOP_COMMON),$(TOP_SYNTH_HASH) $(TOP_DONT_USE))
 TOP_PLACE_HASH := $(call top_hash,flow/scu/global_place.tcl $(TOP_COMMON),$(TOP_FLOORPLAN_HASH))
 TOP_CTS_HASH := $(call top_hash,flow/scu/cts.mk flow/scu/cts_pre.tcl flow/scu/cts_post.tcl constraints/scu_func.sdc,$(TOP_PLACE_HASH))
-TOP_GRT_HASH := $(call top_hash,flow/scu/route.mk flow/scu/grt_pre.tcl,$(TOP_CTS_HASH))
+TOP_GRT_HASH := $(call top_hash,flow/scu/route.mk,$(TOP_CTS_HASH))
 TOP_FINAL_HASH := $(call top_hash,flow/scu/final.mk flow/scu/final_pre.tcl $(BANK_VIEWS)/scu_bank.gds,$(TOP_GRT_HASH))
 TOP_REPORT = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl \
 	CLOCK_WIRE_LAYER=M5 IMAGE_MODULES='u_ingress u_fold u_queue* u_port* u_packer u_regs' QT_QPA_PLATFORM=offscreen
