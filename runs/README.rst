@@ -273,6 +273,17 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 0
      - 7,213 (spine cells)
      - 39,689 without taps
+   * - hold recovery, fourth top (final)
+     - ``scu``, 4-way banks
+     - 460e974
+     - routed, GDS, flat timing (failed the clock span and shift-mode groups)
+     - -0.8
+     - -1.2
+     - +5.2
+     - 0
+     - 0
+     - 7,262 (spine cells)
+     - 40,172 without taps
 
 Records
 -------

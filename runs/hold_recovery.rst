@@ -225,6 +225,45 @@ The 15 ps margin also cost hold cells on the top's own scan shift paths, whose n
 15 ps: 2,590 cells against 42 at 10 ps. The unit's hold area stays within the target (see below), but a margin for the
 ports alone would save most of them; that is not done here.
 
+Top, fourth run: clock nets on M4 and M5
+----------------------------------------
+
+Commit 460e974 kept the clock nets of the top on M4 and M5 at global and detailed routing, the layer that the clock
+tree stage estimates. The top was built again from its global route stage (the clock tree stage's inputs had not
+changed)::
+
+   global route: hold repair found 1,027 endpoints short (worst -17.9 ps, bank outputs into u_port0) and ended at
+                 +15.0 ps, no overflow
+   routed:       22,327, 6,968, 6,489, 530, 20, 3, 3, 0 violations by iteration (81 minutes)
+   final:        setup -0.8 ps, hold +5.2 ps (flow report); 4,602 hold cells (469.68 um2)
+
+Flat timing of this top::
+
+   flat_timing: FAIL func slow  clock span 104.7 ps (at most 100 ps at the slow corner)
+   flat_timing: PASS func slow  register group offset 26.3 ps (at most 30 ps at the slow corner)
+   flat_timing: PASS func slow  setup WNS 5.1 ps TNS 0.0 ps
+   flat_timing: PASS func slow  hold WNS 33.2 ps TNS 0.0 ps
+   flat_timing: PASS func fast  setup WNS 227.4 ps TNS 0.0 ps
+   flat_timing: PASS func fast  hold WNS 5.2 ps TNS 0.0 ps
+   flat_timing: PASS shift slow  clock span 77.4 ps (at most 100 ps at the slow corner)
+   flat_timing: FAIL shift slow  register group offset 42.7 ps (at most 30 ps at the slow corner)
+   flat_timing: PASS shift slow  hold WNS 38.8 ps TNS 0.0 ps
+   flat_timing: PASS shift fast  hold WNS 14.1 ps TNS 0.0 ps
+
+Both the clock port's net and the spine's root net now ran on M5 (the third top had 80 um of the root net on M7, the
+second top 23 um of the port's net on M7), so the banks' inputs arrived 8 to 10 ps later than on the third top and the
+spine's far branch, through ``clkbuf_0_clk``, later again: the spine's span grew to 104.7 ps and the shift-mode groups
+stood 26 to 43 ps before the banks' inputs. The branch to the four banks' clock buffers (254 um) ran on M4 and M5 in the
+third and fourth tops and half on M7 in the second. Commit 5b629b6 returns the clock nets to M4 to M7.
+
+What the four tops show together: the span and the register groups pull the spine's delay in opposite directions. The
+span is the spine's latest gated registers (the queue entries) less the banks' earliest registers, and the groups want
+the spine's port registers, which sit 50 to 70 ps before the spine's latest, at the banks' inputs, which sit about 38 ps
+after the banks' earliest. That leaves a window of about 35 ps for the spine's delay, which the clock tree stage sets in
+steps of one BUFx4 (about 23 ps) on wires estimated at M5, while the router's choice of layer for three long clock nets
+moves the result by up to 20 ps. The next step is to make the result independent of that choice, or to set the spine's
+delay on the routed parasitics (an ECO stage at the top), and to narrow the spine's own spread.
+
 Sign-off, own checks and figures
 --------------------------------
 
