@@ -7,7 +7,10 @@ CHECKS_THREADS ?= 4
 # scan chains are those that the clock tree stage wrote
 CHECKS_BANK := build/flow/scu_bank/eco/results/asap7/scu_bank/round2
 CHECKS_BANK_FLOW := build/flow/scu_bank/results/asap7/scu_bank/base
-CHECKS_TOP := build/flow/scu/results/asap7/scu/base
+# The top's final layout is the result of its ECO, whose scan chains and
+# placement before the clock tree are those of the top's flow
+CHECKS_TOP := build/flow/scu/eco/results/asap7/scu/eco
+CHECKS_TOP_FLOW := build/flow/scu/results/asap7/scu/base
 CHECKS_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_TT_LIBS := $(foreach lib,$(wildcard $(CHECKS_LIB_DIR)/asap7sc7p5t_*_TT_*.lib*),$(if $(findstring _SRAM_,$(lib)),,$(lib)))
 CHECKS_SS_LIBS := $(foreach lib,$(wildcard $(CHECKS_LIB_DIR)/asap7sc7p5t_*_SS_*.lib*),$(if $(findstring _SRAM_,$(lib)),,$(lib)))
@@ -34,8 +37,8 @@ CHECKS_BANK_CHAINS ?= $(CHECKS_BANK_FLOW)/scan_chains.tsv
 CHECKS_TOP_DB ?= $(CHECKS_TOP)/6_final.odb
 CHECKS_TOP_NETLIST ?= $(CHECKS_TOP)/6_final.v
 CHECKS_TOP_SPEF ?= $(CHECKS_TOP)/6_final.spef
-CHECKS_TOP_CHAINS ?= $(CHECKS_TOP)/scan_chains.tsv
-CHECKS_TOP_PLACED ?= $(CHECKS_TOP)/3_place.odb
+CHECKS_TOP_CHAINS ?= $(CHECKS_TOP_FLOW)/scan_chains.tsv
+CHECKS_TOP_PLACED ?= $(CHECKS_TOP_FLOW)/3_place.odb
 
 .PHONY: checks check-four-state check-four-state-gates check-scan check-scan-bank check-scan-top \
 	check-slvt check-idle-power check-idle-power-bank check-bad-inputs check-top-floorplan check-top-floorplan-bad
@@ -138,6 +141,10 @@ check-bad-inputs:
 		--bench-top checks_idle_gated_bench --period 0.941 --power-top checks_idle_gated \
 		--power-netlist tests/cases/checks_idle_power_gated.v --corner ss $(CHECKS_SS_LIBS) \
 		--corner tt $(CHECKS_TT_LIBS) --sdc tests/cases/checks_idle_power_gated.sdc)
+	$(call checks_expect_fail,spine_delay_missing,python3 scripts/spine_delay_pick.py --results tests/cases/spine_delay_missing \
+		--candidates none --span-limit 100 --group-limit 30 --out $(CHECKS_OUT)/bad_spine_delay_missing.txt)
+	$(call checks_expect_fail,spine_delay_limits,python3 scripts/spine_delay_pick.py --results tests/cases/spine_delay_limits \
+		--candidates none BUFx4_ASAP7_75t_L --span-limit 100 --group-limit 30 --out $(CHECKS_OUT)/bad_spine_delay_limits.txt)
 
 # Floorplan of the routed top: banks, channels, pin edges and layers. Leave
 # CHECKS_TOP_ROUTED empty to check a placed database, whose wires are then

@@ -151,7 +151,7 @@ $(BANK_REPORTS)/final_summary.txt: $(BANK_RESULTS)/6_final.gds flow/common/repor
 # files change.
 .PHONY: bank-eco
 BANK_ECO_CONFIG := flow/scu_bank/eco.mk
-BANK_ECO_INPUTS := $(BANK_BASE) $(BANK_ECO_CONFIG) flow/scu_bank/eco.tcl flow/scu_bank/cts.mk
+BANK_ECO_INPUTS := $(BANK_BASE) $(BANK_ECO_CONFIG) flow/common/eco.tcl flow/scu_bank/cts.mk
 BANK_ECO_WORK := $(BANK_WORK)/eco
 BANK_ECO_STAMPS := $(BANK_ECO_WORK)/stamps
 BANK_ECO_ROUND = $(BANK_ECO_WORK)/results/asap7/scu_bank/$(1)
@@ -178,7 +178,7 @@ $(BANK_ECO_STAMPS)/round2: $(BANK_ECO_SOURCE_round2)/6_final.gds FORCE
 $(call BANK_ECO_ROUND,%)/5_route.odb: $(BANK_ECO_STAMPS)/%
 	@echo "bank: ECO $*"
 	$(BANK_ECO_ORFS) FLOW_VARIANT=$* ECO_SOURCE=$(CURDIR)/$(BANK_ECO_SOURCE_$*) \
-		run RUN_SCRIPT=$(CURDIR)/flow/scu_bank/eco.tcl RUN_LOG_NAME_STEM=5_eco
+		run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 
 # Extraction, final netlist and GDS of each round
 $(call BANK_ECO_ROUND,%)/6_final.gds: $(call BANK_ECO_ROUND,%)/5_route.odb

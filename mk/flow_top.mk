@@ -25,7 +25,9 @@ top_hash = $(firstword $(shell (echo '$(2)'; cat $(1) 2>&1) | sha256sum))
 # Stage inputs
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/scu.json"))["files"] if not f.startswith(("rtl/scu_bank_", "rtl/lib/scu_sram"))))')
 TOP_BANK_VIEWS := $(addprefix $(BANK_VIEWS)/,scu_bank.lef scu_bank_slow.lib scu_bank_fast.lib scu_bank_slow_clock.tcl)
-TOP_COMMON := $(sort $(wildcard flow/common/*.tcl))
+# The common scripts that the floorplan and placement stages may source; the
+# ECO's own script is read only by the top's ECO
+TOP_COMMON := $(filter-out flow/common/eco.tcl,$(sort $(wildcard flow/common/*.tcl)))
 TOP_SYNTH_HASH := $(call top_hash,$(TOP_RTL) flow/scu/config.mk constraints/scu_func.sdc,$(TOP_SYNTH_DONT_USE))
 TOP_FLOORPLAN_HASH := $(call top_hash,$(TOP_BANK_VIEWS) $(addprefix flow/scu/,pins.tcl banks.tcl pdn.tcl pdn_post.tcl) $(TOP_COMMON),$(TOP_SYNTH_HASH) $(TOP_DONT_USE))
 TOP_PLACE_HASH := $(call top_hash,flow/scu/global_place.tcl $(TOP_COMMON),$(TOP_FLOORPLAN_HASH))
@@ -135,6 +137,71 @@ TOP_FLAT_LIBS_fast := $(call top_flat_libs,FF)
 export FLAT_SPAN_LIMIT := 100
 export FLAT_GROUP_LIMIT := 30
 
+# Timing ECO on the routed top, in a work folder of its own. First the
+# spine's clock delay is set on the routed unit: flat sta reads the clock
+# span and the register groups in both modes at the slow corner with each
+# candidate cell after the delay's first buffer, eight sessions side by
+# side, and the pick keeps both limits with the largest margin ("none"
+# first, so a tie keeps the spine as routed). Then eco.tcl adds the pick,
+# repairs hold and setup to the ECO's margins (flow/scu/eco.mk) and routes
+# what changed. Its result is the top's final layout: flat timing, sign-off,
+# the hand-off and the own checks read it.
+.PHONY: top-eco
+TOP_ECO_CONFIG := flow/scu/eco.mk
+TOP_ECO_WORK := $(TOP_BUILD)/eco
+TOP_ECO_RESULTS := $(TOP_ECO_WORK)/results/asap7/scu/eco
+TOP_ECO_REPORTS := $(TOP_ECO_WORK)/reports/asap7/scu/eco
+TOP_ECO_INPUTS := $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc v) $(addprefix $(BANK_ECO_RESULTS)/6_final.,v spef) \
+	$(TOP_ECO_CONFIG) flow/scu/eco_edit.tcl flow/scu/config.mk flow/scu/cts.mk flow/common/eco.tcl flow/common/hold_repair.tcl \
+	flow/common/clock_latency.tcl scripts/flat_load.tcl scripts/spine_delay_choice.tcl scripts/spine_delay_pick.py \
+	constraints/scu_func.sdc constraints/scu_shift.sdc
+TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TOP_ECO_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(TOP_ECO_WORK) NUM_CORES=$(TOP_THREADS) BANK_VIEWS=$(abspath $(BANK_VIEWS)) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' FLOW_VARIANT=eco
+TOP_SPINE_CANDIDATES := none BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L
+TOP_SPINE_OUT := $(TOP_ECO_WORK)/spine_delay
+
+top-eco: $(TOP_ECO_REPORTS)/eco_summary.txt
+
+$(TOP_ECO_WORK)/stamp: $(TOP_STAMPS)/final-$(TOP_FINAL_HASH) FORCE
+	$(call bank_stamp,$(TOP_ECO_INPUTS),$(TOP_DONT_USE) $(TOP_SPINE_CANDIDATES) $(FLAT_SPAN_LIMIT) $(FLAT_GROUP_LIMIT))
+
+$(TOP_ECO_WORK)/spine_delay.txt: $(TOP_ECO_WORK)/stamp
+	@echo "top-eco: the spine's delay candidates on the routed unit"
+	@rm -rf $(TOP_SPINE_OUT) $@
+	@mkdir -p $(TOP_SPINE_OUT)
+	@for candidate in $(TOP_SPINE_CANDIDATES); do \
+		for mode in func shift; do \
+			SPINE_CANDIDATE=$$candidate SPINE_OUT=$(TOP_SPINE_OUT) FLAT_MODE=$$mode FLAT_CORNER=slow \
+			FLAT_LIBS="$(TOP_FLAT_LIBS_slow)" FLAT_SDC=constraints/scu_$$mode.sdc \
+			FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+			FLAT_BANK_NETLIST=$(BANK_ECO_RESULTS)/6_final.v FLAT_BANK_SPEF=$(BANK_ECO_RESULTS)/6_final.spef \
+			sta -no_splash -exit scripts/spine_delay_choice.tcl > $(TOP_SPINE_OUT)/$${mode}_$$candidate.log 2>&1 & \
+		done; \
+	done; \
+	wait
+	python3 scripts/spine_delay_pick.py --results $(TOP_SPINE_OUT) --candidates $(TOP_SPINE_CANDIDATES) \
+		--span-limit $(FLAT_SPAN_LIMIT) --group-limit $(FLAT_GROUP_LIMIT) --out $@
+
+.PRECIOUS: $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_WORK)/spine_delay.txt
+	@echo "top-eco: the ECO on the routed top"
+	$(TOP_ECO_ORFS) ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) SPINE_DELAY_PICK=$(CURDIR)/$< \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/5_route.odb
+	@echo "top-eco: final views"
+	$(TOP_ECO_ORFS) do-finish do-gds
+
+$(TOP_ECO_REPORTS)/eco_summary.txt: $(TOP_ECO_RESULTS)/6_final.gds flow/common/report_stage.tcl
+	@echo "top-eco: reports"
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl CLOCK_WIRE_LAYER=M5 \
+		IMAGE_MODULES='u_ingress u_fold u_queue* u_port* u_packer u_regs' QT_QPA_PLATFORM=offscreen \
+		RUN_LOG_NAME_STEM=eco_report REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef REPORT_STAGE=eco REPORT_PROPAGATED=1
+	cp $(TOP_ECO_REPORTS)/eco.png $(TOP_BUILD)/top_eco.png
+	cat $@
+
 top-flat-timing:
 	@mkdir -p $(TOP_FLAT_OUT)
 	@rm -f $(TOP_FLAT_OUT)/*.txt
@@ -144,7 +211,7 @@ top-flat-timing:
 			[ $$corner = fast ] && libs='$(TOP_FLAT_LIBS_fast)'; \
 			echo "top-flat-timing: starting $$mode at the $$corner corner"; \
 			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/scu_$$mode.sdc \
-			FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+			FLAT_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 			FLAT_BANK_NETLIST=$(TOP_BANK_RESULTS)/6_final.v FLAT_BANK_SPEF=$(TOP_BANK_RESULTS)/6_final.spef \
 			FLAT_OUT=$(TOP_FLAT_OUT) sta -no_splash -exit scripts/flat_timing.tcl \
 				> $(TOP_FLAT_OUT)/$${mode}_$$corner.log 2>&1 & \
@@ -173,7 +240,7 @@ top-flat-timing:
 top-flat-timing-bad:
 	@mkdir -p $(TOP_FLAT_OUT)/bad
 	@if FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(TOP_FLAT_LIBS_slow)" FLAT_SDC=tests/cases/flat_timing_short_period.sdc \
-		FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+		FLAT_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 		FLAT_BANK_NETLIST=$(TOP_BANK_RESULTS)/6_final.v FLAT_BANK_SPEF=$(TOP_BANK_RESULTS)/6_final.spef \
 		FLAT_OUT=$(TOP_FLAT_OUT)/bad sta -no_splash -exit scripts/flat_timing.tcl > $(TOP_FLAT_OUT)/bad/run.log 2>&1; then \
 		echo "top-flat-timing-bad: flat timing passed a 600 ps clock"; exit 1; \

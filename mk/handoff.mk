@@ -1,7 +1,7 @@
 # Hand-off views for chip integration
 
 HANDOFF := build/handoff
-HANDOFF_TOP ?= $(TOP_RESULTS)
+HANDOFF_TOP ?= $(TOP_ECO_RESULTS)
 HANDOFF_BANK ?= $(BANK_ECO_RESULTS)
 HANDOFF_BANK_VIEWS ?= $(BANK_VIEWS)
 HANDOFF_TOP_VIEWS ?= $(TOP_BUILD)/views
@@ -19,22 +19,22 @@ handoff_collect = python3 scripts/handoff.py --top $(HANDOFF_TOP) --bank $(HANDO
 # The parasitics are sign-off's own extraction at each corner, which is
 # what sign-off timed, so sign-off must have run on both final layouts
 # first. The script stops when a sign-off folder holds another layout.
-handoff: $(TOP_STAMPS)/final-$(TOP_FINAL_HASH) bank-views $(HANDOFF_TOP_VIEWS)/scu_fast.lib
+handoff: $(TOP_ECO_REPORTS)/eco_summary.txt bank-views $(HANDOFF_TOP_VIEWS)/scu_fast.lib
 	$(call handoff_collect,$(HANDOFF_BANK_SIGNOFF),$(HANDOFF)) \
-		--top-stamp $(TOP_STAMPS)/final-$(TOP_FINAL_HASH) --bank-stamp $(BANK_ECO_STAMPS)/round2
+		--top-stamp $(TOP_ECO_WORK)/stamp --bank-stamp $(BANK_ECO_STAMPS)/round2
 
 # Abstract and timing models of the whole unit for the router chip's
 # floorplan and timing, one session for each corner
 HANDOFF_VIEW_LIBS_slow = $$(SLOW_LIB_FILES)
 HANDOFF_VIEW_LIBS_fast = $$(FAST_LIB_FILES)
 
-$(TOP_BUILD)/views/scu_fast.lib: $(TOP_STAMPS)/final-$(TOP_FINAL_HASH) flow/common/write_views.tcl
+$(TOP_BUILD)/views/scu_fast.lib: $(TOP_ECO_RESULTS)/6_final.gds flow/common/write_views.tcl
 	rm -f $(@D)/scu.lef $(@D)/scu_slow.lib $(@D)/scu_fast.lib
 	@for corner in slow fast; do \
 		echo "handoff: top $$corner view"; \
 		libs='$(HANDOFF_VIEW_LIBS_slow)'; \
 		[ $$corner = fast ] && libs='$(HANDOFF_VIEW_LIBS_fast)'; \
-		$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+		$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" \
 			VIEW_DIR=$(CURDIR)/$(@D) || exit 1; \
 	done

@@ -86,31 +86,32 @@ check_after top_place top_cts make top-cts
 check_after top_cts top_grt make top-grt
 check_after top_grt top_route make top-route
 check_after top_route top_final make top-final
+check_after "top_final bank_eco" top_eco make top-eco
 
 wait "$bank_signoff_pid"
 
 # Sign-off of the top, after the bank's
 signoff_group() {
-  check_after "top_final bank_views" scu_signoff signoff_level signoff/scu.toml -j 4 --out build/signoff/scu
+  check_after "top_eco bank_views" scu_signoff signoff_level signoff/scu.toml -j 4 --out build/signoff/scu
 
   # The hand-off takes its parasitics from both sign-off runs, and goes on
   # from an open run too
-  check_after "top_final bank_views" handoff make handoff
+  check_after "top_eco bank_views" handoff make handoff
 }
 
 # Flat timing, four single-threaded sta sessions
 timing_group() {
-  check_after "top_final bank_eco" flat_timing make top-flat-timing
-  check_after "top_final bank_eco" flat_timing_fails_on_bad_input make top-flat-timing-bad
+  check_after "top_eco bank_eco" flat_timing make top-flat-timing
+  check_after "top_eco bank_eco" flat_timing_fails_on_bad_input make top-flat-timing-bad
 }
 
 # Own checks of the final netlists
 netlist_group() {
   check four_state make check-four-state CHECKS_OUT=build/signoff/checks
-  check_after "top_final bank_eco" four_state_gates make check-four-state-gates CHECKS_OUT=build/signoff/checks
-  check_after "top_final bank_eco" scan make check-scan CHECKS_OUT=build/signoff/checks
-  check_after "top_final bank_eco" slvt make check-slvt CHECKS_OUT=build/signoff/checks
-  check_after "top_final bank_eco" idle_power make check-idle-power CHECKS_OUT=build/signoff/checks CHECKS_THREADS=4
+  check_after "top_eco bank_eco" four_state_gates make check-four-state-gates CHECKS_OUT=build/signoff/checks
+  check_after "top_eco bank_eco" scan make check-scan CHECKS_OUT=build/signoff/checks
+  check_after "top_eco bank_eco" slvt make check-slvt CHECKS_OUT=build/signoff/checks
+  check_after "top_eco bank_eco" idle_power make check-idle-power CHECKS_OUT=build/signoff/checks CHECKS_THREADS=4
 }
 
 # Floorplan checks of both levels, and the checks on their bad inputs

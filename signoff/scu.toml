@@ -4,12 +4,20 @@ design = "designs/scu.json"
 
 [vars]
 flow = "build/flow/scu/results/asap7/scu/base"
+eco = "build/flow/scu/eco/results/asap7/scu/eco"
 bank = "build/flow/scu_bank"
 
+# The top's final layout is the result of the timing ECO on the routed top
 [files]
 synth = "$flow/1_2_yosys.v"
-odb = "$flow/6_final.odb"
-gds = "$flow/6_final.gds"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
+
+# The timing ECO adds a cell to the spine's clock delay and hold buffers on
+# the routed top, and changes neither its function nor its boundary
+[frozen]
+start = "$flow/6_final.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
 
 # Modes
 [[mode]]

@@ -1,14 +1,20 @@
-# Bank timing ECO
+# Timing ECO on a routed level
+#
+# Reads the level's routed database (ECO_SOURCE) and its extraction at both
+# corners, applies the level's own edits (ECO_EDIT_TCL, where the level has
+# them), repairs design rules, setup and hold to the ECO's margins, places
+# and routes only what changed, and writes 5_route.odb for the flow's
+# finishing steps. The bank and the top each run it with their eco.mk.
 
 set source $::env(ECO_SOURCE)
 set out $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 if {[file normalize $source] eq [file normalize $out]} {
-    utl::error FLW 990 "eco: the results folder $out is the routed bank that the ECO reads"
+    utl::error FLW 990 "eco: the results folder $out is the routed database that the ECO reads"
 }
 file mkdir $out $reports
 
-# Load both repair corners, the routed bank and its extracted parasitics
+# Load both repair corners, the routed database and its extracted parasitics
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -18,9 +24,19 @@ foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 read_db $source/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The parasitics go in before the constraints, because the constraints
+# time the ports from the clock's mean arrival at the registers, which the
+# wires' delay is part of: read first, the constraints took that mean
+# without wires, and the ECO read the third routed top's hold at -6.4 ps
+# against +8.7 ps in its final report. They are read again after, because
+# the constraints' output loads are timed wrongly until they are.
+foreach corner {slow fast} {
+    read_spef -corner $corner $source/6_final.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
     read_spef -corner $corner $source/6_final.spef
 }
@@ -52,6 +68,12 @@ foreach inst [$block getInsts] {
         }
     }
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
+# The level's own edits, made after the snapshot of every cell above, so
+# that their nets are routed again like any repair's
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+    source $::env(ECO_EDIT_TCL)
 }
 
 # Give each macro its own copy of the leaf clock buffer that its clock pins
