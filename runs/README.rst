@@ -284,6 +284,17 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 0
      - 7,262 (spine cells)
      - 40,172 without taps
+   * - hold recovery, third top after the top's ECO
+     - ``scu``, 4-way banks
+     - 9c3e772 (scripts run one by one)
+     - ECO, extraction, GDS, flat timing (passed)
+     - +16.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,213 (spine cells)
+     - 39,696 without taps
 
 Records
 -------

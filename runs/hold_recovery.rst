@@ -264,6 +264,49 @@ steps of one BUFx4 (about 23 ps) on wires estimated at M5, while the router's ch
 moves the result by up to 20 ps. The next step is to make the result independent of that choice, or to set the spine's
 delay on the routed parasitics (an ECO stage at the top), and to narrow the spine's own spread.
 
+Top ECO on the third top
+------------------------
+
+Commit 9c3e772 adds a timing ECO stage to the top (the ECO folder's notes). Its scripts were run one by one from that
+commit's working tree on a copy of the third top's routed database (flow inputs of 1eb03a3) and the candidate's bank
+after its ECO; ``make top-eco`` itself had not yet run. The spine delay's candidates, in flat sta on the routed unit
+at the slow corner::
+
+   spine_delay_pick: none               func  span  77.4 ps, worst group 32.7 ps   shift span 63.4 ps, worst group 29.9 ps
+   spine_delay_pick: BUFx2_ASAP7_75t_L  func  span  91.0 ps, worst group 14.5 ps   shift span 61.9 ps, worst group 11.8 ps
+   spine_delay_pick: HB1xp67_ASAP7_75t_L func span  94.9 ps, worst group 10.6 ps   shift span 61.9 ps, worst group  9.3 ps
+   spine_delay_pick: BUFx4_ASAP7_75t_L  func  span  97.8 ps, worst group 12.4 ps   shift span 61.9 ps, worst group 12.3 ps
+   spine_delay_pick: BUFx2_ASAP7_75t_L, worst margin +9.0 ps
+
+The ECO (``flow/common/eco.tcl`` with ``flow/scu/eco.mk``)::
+
+   before:             setup +19.2 ps, hold +8.7 ps, 6 slew violations
+   spine delay:        BUFx2 after spine_clock_delay_0: setup +16.9 ps, hold +7.5 ps
+   repairs:            1 slew buffer, 5 hold buffers (7 endpoints under 10 ps); hold +10.9 ps
+   routing:            7 nets; DRT-1231 on two untouched scan-enable pins in u_ingress, their flops' nets routed again
+                       (the scan-enable net among them): 116, 5, 5, 0 violations by iteration
+   extracted (report): setup +16.8 ps, hold +10.9 ps; 39,696 cells, 7,213.4 um2; 4,124 hold cells (420.90 um2)
+
+.. image:: images/hold_top_eco.png
+   :width: 320
+
+Flat timing of the top after its ECO, with the candidate's bank::
+
+   flat_timing: PASS func slow  clock span 92.2 ps (at most 100 ps at the slow corner)
+   flat_timing: PASS func slow  register group offset 13.3 ps (at most 30 ps at the slow corner)
+   flat_timing: PASS func slow  setup WNS 17.8 ps TNS 0.0 ps
+   flat_timing: PASS func slow  hold WNS 24.7 ps TNS 0.0 ps
+   flat_timing: PASS func fast  setup WNS 236.3 ps TNS 0.0 ps
+   flat_timing: PASS func fast  hold WNS 6.8 ps TNS 0.0 ps
+   flat_timing: PASS shift slow  clock span 61.9 ps (at most 100 ps at the slow corner)
+   flat_timing: PASS shift slow  register group offset 10.3 ps (at most 30 ps at the slow corner)
+   flat_timing: PASS shift slow  hold WNS 33.4 ps TNS 0.0 ps
+   flat_timing: PASS shift fast  hold WNS 12.0 ps TNS 0.0 ps
+
+Every flat timing item passes. The unit's hold cells are then 4 x 49.48 + 420.90 = 618.82 um2, 28.2% of release
+1.0's. The bank in this pairing is the candidate's, whose ECO read its constraints before its extraction (the ECO
+folder's notes); from 9c3e772 on the bank's ECO reads them the other way round, so the next bank build can differ.
+
 Sign-off, own checks and figures
 --------------------------------
 
