@@ -7,19 +7,19 @@ scu,bench_latency_cycles,9
 scu,bench_load_end_ns,4955
 scu,bench_load_start_ns,3073
 scu,bench_random_elements_per_cycle,3.387
-scu,cell_area_um2,6865.27
+scu,cell_area_um2,7126.24
 scu,core_area_um2,66611.2
 scu,die_area_um2,67860.6
 scu,excepted_endpoints,688
 scu,exceptions,18
-scu,hold_slack_ns,0.002692
+scu,hold_slack_ns,0.009298
 scu,max_delays_ns,0.941
 scu,period_ns,0.941
-scu,power_mw,232.59
-scu,setup_slack_ns,0.021186
+scu,power_mw,232.713
+scu,setup_slack_ns,0.015807
 scu,synth_cells,33317
 scu,timed_endpoints,40720
-scu,wire_length_um,413956
+scu,wire_length_um,416191
 scu_bank,bench_even_elements_per_cycle,4
 scu_bank,bench_flush_cycles,529
 scu_bank,bench_idle_end_ns,2696.6
