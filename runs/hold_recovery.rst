@@ -304,7 +304,38 @@ Flat timing of the top after its ECO, with the candidate's bank::
    flat_timing: PASS shift fast  hold WNS 12.0 ps TNS 0.0 ps
 
 Every flat timing item passes. The unit's hold cells are then 4 x 49.48 + 420.90 = 618.82 um2, 28.2% of release
-1.0's. The bank in this pairing is the candidate's, whose ECO read its constraints before its extraction (the ECO
+1.0's.
+
+The same ECO was then run as make targets on a second copy of the third top, rebuilt from its global route stage in
+another working tree with the same flow inputs (``make top-eco``, then ``make top-flat-timing``, at commit cbbc4b8):
+the pick, the seven cells and
+the flat timing figures came out the same, and the ECO's final netlist was the same byte for byte as the scripted
+run's. ``signoff run signoff/scu.toml --record -j 8`` on the scripted run's databases, with the candidate bank's
+sign-off run beside it::
+
+   SIGNOFF PASS scu: 30 passed; not applicable: antenna, rebuilt, faults, record
+   scu: cell_area_um2=7126.2 wire_length_um=4.1619e+05 power_mw=232.71 setup_slack_ns=0.015807 hold_slack_ns=0.009298
+
+Its ``frozen`` check (5 items) held the ECO's result to the routed top. The run before it, without ``--record``,
+failed only the record check (cell area 3.8% above the second top's recorded figure). The top's figures in
+runs/signoff.csv are now this run's; the bank's stay those of the candidate bank.
+
+The project's own checks on this pairing (``CHECKS_OUT=build/checks_eco`` in the second working tree)::
+
+   PASS scan shift: 4 chains, 5327 flops, longest 1332, at least 256 bits through each
+   PASS scan shift: 25 chains, 30923 flops, longest 1332, at least 256 bits through each
+   PASS four-state: 0 of 6 control outputs unknown after reset, 0 unknown data samples while valid (424 control and 14 data samples)
+   PASS slvt share: SLVT 0.82% of 145948 standard cells, limit 25%
+   PASS top floorplan: 13 checks passed
+   PASS idle power: idle 7.2324 mW is 10.86% of full load 66.6033 mW at ss (scu, limit 15%), 7.11% at tt (5.5696 of 78.2911 mW)
+
+The hold cells' power on that run's activity (``scripts/hold_power.py``), with the bank's table of the candidate bank::
+
+   hold_power: load at ss: standard cells 66.603 mW, hold cells 1.333 mW (2.00%)
+   hold_power: idle at ss: standard cells 7.232 mW, hold cells 0.387 mW (5.35%)
+
+Against the first candidate (1.71% and 4.81%), the top's shift-path cells from its 15 ps margin add 0.17 mW at full
+load; the ingress ports' cells carry most of the idle share (0.372 mW). The bank in this pairing is the candidate's, whose ECO read its constraints before its extraction (the ECO
 folder's notes); from 9c3e772 on the bank's ECO reads them the other way round, so the next bank build can differ.
 
 Sign-off, own checks and figures
