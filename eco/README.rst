@@ -89,7 +89,8 @@ Both levels' ECO read the routed database's extraction before their constraints,
 constraints time the ports from the clock's mean arrival at the registers, which the wires' delay is part of; with
 the constraints read first, the top's ECO read the third hold recovery top's hold at -6.4 ps against +8.7 ps in its
 final report, and repaired 684 endpoints with 123 buffers that the final report did not ask for. The bank's ECO read
-its constraints first until this change, so the bank databases of the hold recovery candidate were made that way.
+its constraints first until this change; run again from the hold recovery candidate's routed bank with the new order,
+both rounds made the same edits and the same routed databases byte for byte.
 
 Top timing ECO
 --------------
