@@ -336,7 +336,10 @@ The hold cells' power on that run's activity (``scripts/hold_power.py``), with t
 
 Against the first candidate (1.71% and 4.81%), the top's shift-path cells from its 15 ps margin add 0.17 mW at full
 load; the ingress ports' cells carry most of the idle share (0.372 mW). The bank in this pairing is the candidate's, whose ECO read its constraints before its extraction (the ECO
-folder's notes); from 9c3e772 on the bank's ECO reads them the other way round, so the next bank build can differ.
+folder's notes). Both of its rounds were run again, script by script in a copy, from the candidate's routed bank with
+the ECO script of 9c3e772, which reads the extraction first: they made the same edits (one SLVT swap, one hold cell,
+one slew buffer; nothing in round 2), met the same DRT-1231 on ``u_sweep/aged_q[111]``'s SE, and wrote the same
+routed databases byte for byte (``5_route.odb`` of both rounds).
 
 Sign-off, own checks and figures
 --------------------------------
