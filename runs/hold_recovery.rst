@@ -308,8 +308,7 @@ Every flat timing item passes. The unit's hold cells are then 4 x 49.48 + 420.90
 
 The same ECO was then run as make targets on a second copy of the third top, rebuilt from its global route stage in
 another working tree with the same flow inputs (``make top-eco``, then ``make top-flat-timing``, at commit cbbc4b8):
-the pick, the seven cells and
-the flat timing figures came out the same, and the ECO's final netlist was the same byte for byte as the scripted
+the pick, the seven cells and the flat timing figures came out the same, and the ECO's final netlist was the same byte for byte as the scripted
 run's. ``signoff run signoff/scu.toml --record -j 8`` on the scripted run's databases, with the candidate bank's
 sign-off run beside it::
 
@@ -335,8 +334,10 @@ The hold cells' power on that run's activity (``scripts/hold_power.py``), with t
    hold_power: idle at ss: standard cells 7.232 mW, hold cells 0.387 mW (5.35%)
 
 Against the first candidate (1.71% and 4.81%), the top's shift-path cells from its 15 ps margin add 0.17 mW at full
-load; the ingress ports' cells carry most of the idle share (0.372 mW). The bank in this pairing is the candidate's, whose ECO read its constraints before its extraction (the ECO
-folder's notes). Both of its rounds were run again, script by script in a copy, from the candidate's routed bank with
+load; the ingress ports' cells carry most of the idle share (0.372 mW).
+
+The bank in this pairing is the candidate's, whose ECO read its constraints before its extraction (the ECO folder's
+notes). Both of its rounds were run again, script by script in a copy, from the candidate's routed bank with
 the ECO script of 9c3e772, which reads the extraction first: they made the same edits (one SLVT swap, one hold cell,
 one slew buffer; nothing in round 2), met the same DRT-1231 on ``u_sweep/aged_q[111]``'s SE, and wrote the same
 routed databases byte for byte (``5_route.odb`` of both rounds).
