@@ -410,9 +410,10 @@ sets the other figures beside release 1.0's.
 What was not run
 ----------------
 
-- No clean ``make signoff`` was run on these flow inputs: the candidate was built stage by stage in a working tree, and
-  flat timing fails, so release 1.1 is not declared.
-- ``make handoff`` was not run on the candidate.
+- No clean ``make signoff`` was run on these flow inputs: both candidates were built stage by stage in working trees.
+  The second passes flat timing, sign-off at both levels and the own checks, but no clean run has made it, so release
+  1.1 is not declared. ``make signoff`` has not run with the top's ECO in it.
+- ``make handoff`` was not run on either candidate.
 - The bank's floorplan check (``make bank-check``) was not run again: it reads the bank's placement, whose inputs did
   not change.
 - The ECO's new guard (a round that ends with router violations fails) was not run on an input that makes it fail.
