@@ -308,8 +308,10 @@ Every flat timing item passes. The unit's hold cells are then 4 x 49.48 + 420.90
 
 The same ECO was then run as make targets on a second copy of the third top, rebuilt from its global route stage in
 another working tree with the same flow inputs (``make top-eco``, then ``make top-flat-timing``, at commit cbbc4b8):
-the pick, the seven cells and the flat timing figures came out the same, and the ECO's final netlist was the same byte for byte as the scripted
-run's. ``signoff run signoff/scu.toml --record -j 8`` on the scripted run's databases, with the candidate bank's
+the pick, the seven cells and the flat timing figures came out the same, and the ECO's final netlist was the same
+byte for byte as the scripted run's. The rebuilt top's own final ``6_final.odb`` differed from the first copy's in about
+1,100 bytes (so did two global route databases of equal inputs), while its log and the DEF written from each database
+were the same; a comparison of a clean run with these candidates should compare DEF or netlists as well as bytes. ``signoff run signoff/scu.toml --record -j 8`` on the scripted run's databases, with the candidate bank's
 sign-off run beside it::
 
    SIGNOFF PASS scu: 30 passed; not applicable: antenna, rebuilt, faults, record
