@@ -309,10 +309,13 @@ Every flat timing item passes. The unit's hold cells are then 4 x 49.48 + 420.90
 The same ECO was then run as make targets on a second copy of the third top, rebuilt from its global route stage in
 another working tree with the same flow inputs (``make top-eco``, then ``make top-flat-timing``, at commit cbbc4b8):
 the pick, the seven cells and the flat timing figures came out the same, and the ECO's final netlist was the same
-byte for byte as the scripted run's. The rebuilt top's own final ``6_final.odb`` differed from the first copy's in about
-1,100 bytes (so did two global route databases of equal inputs), while its log and the DEF written from each database
-were the same; a comparison of a clean run with these candidates should compare DEF or netlists as well as bytes. ``signoff run signoff/scu.toml --record -j 8`` on the scripted run's databases, with the candidate bank's
-sign-off run beside it::
+byte for byte as the scripted run's. The rebuilt top's own final ``6_final.odb`` differed from the first copy's in
+about 1,100 bytes, while the DEF written from each was the same; two global route databases of equal inputs, whose
+logs were the same, also differed in about 1,100 bytes. A comparison of a clean run with these candidates should
+compare DEF or netlists as well as bytes.
+
+``signoff run signoff/scu.toml --record -j 8`` on the scripted run's databases, with the candidate bank's sign-off
+run beside it::
 
    SIGNOFF PASS scu: 30 passed; not applicable: antenna, rebuilt, faults, record
    scu: cell_area_um2=7126.2 wire_length_um=4.1619e+05 power_mw=232.71 setup_slack_ns=0.015807 hold_slack_ns=0.009298
