@@ -347,6 +347,20 @@ the ECO script of 9c3e772, which reads the extraction first: they made the same 
 one slew buffer; nothing in round 2), met the same DRT-1231 on ``u_sweep/aged_q[111]``'s SE, and wrote the same
 routed databases byte for byte (``5_route.odb`` of both rounds).
 
+Top with a 10 ps margin (not finished)
+--------------------------------------
+
+The top's 15 ps hold margin put about 2,500 hold cells on the top's own shift paths. With the top's ECO repairing
+hold on the routed top, a 10 ps margin at the flow's stages was tried on the third top's placement, in a working tree
+whose only change was ``HOLD_SLACK_MARGIN`` 10 in ``flow/scu/cts.mk`` (not committed)::
+
+   clock tree:   3,111 hold endpoints under the margin, 176 hold cells (15 ps on the same placement: 5,617 and 2,568)
+   global route: 188 more hold cells, hold +10.0 ps after repair, no overflow, 82% utilization
+
+Its detailed route was stopped at 30% to leave memory to the clean run's top route, and its
+databases were not kept. Its route, the top's ECO on it and its flat timing were not run, so whether 10 ps and
+the ECO keep flat hold at the fast corner above zero is untried; the flow keeps 15 ps.
+
 Sign-off, own checks and figures
 --------------------------------
 
@@ -421,4 +435,6 @@ What was not run
 - ``make handoff`` was not run on either candidate.
 - The bank's floorplan check (``make bank-check``) was not run again: it reads the bank's placement, whose inputs did
   not change.
-- The ECO's new guard (a round that ends with router violations fails) was not run on an input that makes it fail.
+- The ECO's new guard (a round that ends with router violations fails) was later seen failing on a DRC report with
+  one violation written by a stand-in router (the ECO guard record); a real route that ends with violations has not
+  occurred.
