@@ -1,7 +1,8 @@
 Clean sign-off run
 ==================
 
-This record holds two runs of ``make signoff``, each on a fresh clone whose ``build/`` was an empty folder, with 8
+This record holds two runs of ``make signoff`` for release 1.0 and one for release 1.1 (see Release 1.1 run, at the
+end), each on a fresh clone whose ``build/`` was an empty folder, with 8
 threads for the bank and 12 for the top. Each built the 4-way bank from synthesis to GDS and its views, the top on them
 to GDS, then ran ``signoff`` on both levels, flat timing in both modes at both corners, the project's own checks and
 the hand-off collection. The checkout stood beside the locked limits, so the lock check compared them.
@@ -295,3 +296,65 @@ The bank's ECO stage (``make bank-eco``) was not needed and did not run. ``make 
 
    handoff: FAIL view scu_bank SPEF typical (scu_bank_typical.spef): build/handoff_bad/scu_bank_signoff/parasitics/TT.spef holds no net
    handoff-bad: the hand-off failed on the bank's typical SPEF, as it must
+
+Release 1.1 run
+---------------
+
+``make signoff`` at commit fff9eaf (flow inputs of 9c3e772; the pending list empty; both levels' figures recorded from
+the release 1.1 candidate, see the hold recovery record) ran on a fresh clone with an empty ``build/``, beside the
+locked limits, in one invocation::
+
+   == bank_place: pass (552 s)
+   == bank_final: pass (3987 s)
+   == bank_eco: pass (1114 s)
+   == bank_views: pass (67 s)
+   == scu_bank_signoff: pass (1171 s)
+   == top_cts: pass (600 s)
+   == top_grt: pass (531 s)
+   == top_route: pass (5301 s)
+   == top_final: pass (365 s)
+   == top_eco: pass (1613 s)
+   == flat_timing: pass (181 s)
+   == scan: pass (502 s)
+   == idle_power: pass (2043 s)
+   == scu_signoff: pass (4521 s)
+   == handoff: pass (124 s)
+   26 passed, 0 failed
+
+   SIGNOFF PASS scu_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS scu: 31 passed; not applicable: antenna, rebuilt, faults
+
+(excerpts of the run's step lines; every other step passed too). For the first minutes a landing check of the
+project ran beside it on the same machine, so the bank's placement and final stages took longer than in the release
+1.0 runs. Each level's record check compared its figures with those recorded from the candidate (``PASS record``, bank
+22 of 22 items, top 23 of 23).
+
+The run made the candidate again, as far as these comparisons show (the candidate's databases were not kept, so they
+were not compared byte for byte):
+
+- the bank's ECO made the same edits (2 cells added, 1 resized, DRT-1231 on ``u_sweep/aged_q[111]``'s scan-enable pin
+  and its nets routed again, no router violation; nothing in round 2), and the bank's sign-off figures are the
+  recorded ones to the last digit (setup +17.809 ps, hold +7.87 ps at FF, 4,150.12 um2, 54.6815 mW);
+- the top's detailed route went through the same violation counts as the third top's (22,714, 6,995, 6,636, 504, 51,
+  14, 14, 0);
+- the top's ECO priced the same spine delay candidates to the tenth of a ps, picked the BUFx2 (worst margin +9.0 ps)
+  and added the same seven cells;
+- flat timing printed the candidate's lines (span 92.2 ps, register groups 13.3 and 10.3 ps, setup +17.8 ps, hold
+  +24.7, +6.8, +33.4 and +12.0 ps), scan shift, SLVT (0.82% of 145,948 cells) and idle power (7.2324 of 66.6033 mW,
+  10.86% at SS; 7.11% at TT) printed the candidate's figures;
+- ``scripts/hold_cells.py`` on both levels' final databases counted the candidate's hold cells class by class: bank 488
+  (49.48 um2; 477 HB4xp67, 11 BUFx2), top 4,124 (420.90 um2; 4,109 HB4xp67, 15 BUFx4 SLVT).
+
+The hold cells' share of power was not computed again on this run (``scripts/hold_power.py`` needs the idle power
+check's waveforms, which ``make signoff`` does not keep); the candidate's figures (2.00% at full load, 5.35% idle)
+stand for it, on the grounds above: the same hold cells and the same idle and full-load power to the last digit.
+
+.. image:: images/hold_top_eco.png
+   :width: 400
+
+The picture is the top after its ECO, as the ECO stage saved it (``eco.png``); it has the same MD5 sum as the
+candidate's picture of the hold recovery record, so the file there serves both.
+
+Both levels' ``6_final.odb`` (the ECOs' results) have these MD5 sums, for a later run to compare: bank ``5441fe1e...``,
+top ``5ff216c6...``; the top's database can differ by about 1,100 bytes between runs of equal inputs (the hold recovery
+record), so compare its netlist too: ``6_final.v`` bank ``275ca9b7...``, top ``7c02cd16...``.
