@@ -42,3 +42,20 @@ The manifest gives each file's size, SHA-256 and run, the commit (817f611, clean
 failed on the bank's typical SPEF, as it must::
 
    handoff-bad: the hand-off failed on the bank's typical SPEF, as it must
+
+Release 1.1
+-----------
+
+The release 1.1 views come from the release 1.1 clean run at commit fff9eaf (the clean sign-off run, Release 1.1
+run). ``make handoff`` ran inside that run after both sign-off runs had ended in SIGNOFF PASS, and read both levels'
+ECO results. From the collector::
+
+   handoff: bank insertion delay at slow: mean 302.5 ps, 259.0 to 327.2 ps in the Liberty view
+   handoff: bank insertion delay at typical: mean 230.3 ps, 198.4 to 257.2 ps in the Liberty view
+   handoff: bank insertion delay at fast: mean 190.6 ps, 165.2 to 218.9 ps in the Liberty view
+   handoff: PASS, 20 views (547.2 MB) in build/handoff, listed in MANIFEST.txt
+
+The views are the twenty of the table above. The manifest names commit fff9eaf (clean checkout) and both levels'
+SIGNOFF PASS from the same invocation (bank at 20:43 UTC, top at 00:10 UTC); the top GDS is 118,844,372 bytes and the
+netlist ``scu.v`` has SHA-256 ``a5da2676...``. ``make handoff-bad`` was not run on these results.
+
