@@ -25,6 +25,22 @@ are byte for byte those above, from that run's checkout with the empty pending l
 
 Release 1.0 goes on from the repeat run's databases.
 
+Release 1.1
+-----------
+
+``signoff run --release`` was run on both levels' configurations against the databases of the release 1.1 clean run
+(commit fff9eaf, see the clean sign-off run), from that run's checkout beside the locked limits, with the empty pending
+list, each level with its own ``--out`` (``build/release/scu_bank``, ``build/release/scu``) and while the run's later
+steps were still going (the bank's once its sign-off had passed, the top's once its ECO had passed)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 137 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS scu_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The top's run was still going (its DRC and mutants) when this was written. The hand-off views were
+collected by the run's own hand-off step (the hand-off record).
+
 New user's pass
 ---------------
 
