@@ -429,10 +429,10 @@ sets the other figures beside release 1.0's.
 What was not run
 ----------------
 
-- No clean ``make signoff`` was run on these flow inputs: both candidates were built stage by stage in working trees.
-  The second passes flat timing, sign-off at both levels and the own checks, but no clean run has made it, so release
-  1.1 is not declared. ``make signoff`` has not run with the top's ECO in it.
-- ``make handoff`` was not run on either candidate.
+- No clean ``make signoff`` was run while these candidates were built: both were built stage by stage in working
+  trees. A later clean ``make signoff`` at commit fff9eaf (flow inputs of 9c3e772) made the second candidate again,
+  with the top's ECO in it (the clean sign-off run, Release 1.1 run).
+- ``make handoff`` was not run on either candidate; it ran inside the clean run.
 - The bank's floorplan check (``make bank-check``) was not run again: it reads the bank's placement, whose inputs did
   not change.
 - The ECO's new guard (a round that ends with router violations fails) was later seen failing on a DRC report with
