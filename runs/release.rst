@@ -38,7 +38,14 @@ steps were still going (the bank's once its sign-off had passed, the top's once 
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS scu_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The top's run was still going (its DRC and mutants) when this was written. The hand-off views were
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 187 s
+   PASS  drc          3 of 3 items passed, 5833 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS scu: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both levels pass the release bars, and release 1.1 goes on from the clean run's databases. The hand-off views were
+collected by the run's own hand-off step (the hand-off record). The hand-off views were
 collected by the run's own hand-off step (the hand-off record).
 
 New user's pass
