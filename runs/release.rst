@@ -45,7 +45,6 @@ steps were still going (the bank's once its sign-off had passed, the top's once 
    SIGNOFF PASS scu: 31 passed; not applicable: antenna, rebuilt, faults
 
 Both levels pass the release bars, and release 1.1 goes on from the clean run's databases. The hand-off views were
-collected by the run's own hand-off step (the hand-off record). The hand-off views were
 collected by the run's own hand-off step (the hand-off record).
 
 New user's pass
