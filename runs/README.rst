@@ -295,6 +295,28 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 0
      - 7,213 (spine cells)
      - 39,696 without taps
+   * - release 1.1 clean run, bank after its ECO
+     - ``scu_bank``, 4 ways
+     - fff9eaf (``make signoff``)
+     - ECO round 2, GDS, sign-off (passed)
+     - +17.8
+     - 0
+     - +7.9
+     -
+     - 0
+     - 6,468
+     - 26,563 without taps
+   * - release 1.1 clean run, top after its ECO
+     - ``scu``, 4-way banks
+     - fff9eaf (``make signoff``)
+     - ECO, extraction, GDS, flat timing and sign-off (passed)
+     - +16.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,213 (spine cells)
+     - 39,696 without taps
 
 Records
 -------
@@ -308,9 +330,9 @@ Records
 - :doc:`bench` gives the testbench, coverage and mutants at 4 ways.
 - :doc:`bank` takes the 4-way bank to GDS and through sign-off.
 - :doc:`top` takes the top on the 4-way bank to GDS, sign-off, flat timing and the project's own checks.
-- :doc:`signoff_run` gives the clean ``make signoff`` runs at 4 ways (the first and its repeat in one invocation), with
-  both levels, flat timing and the own checks.
-- :doc:`handoff` collects the hand-off views of the repeat run.
-- :doc:`release` gives the release bars.
+- :doc:`signoff_run` gives the clean ``make signoff`` runs at 4 ways (release 1.0's first run and its repeat in one
+  invocation, and release 1.1's run), with both levels, flat timing and the own checks.
+- :doc:`handoff` collects the hand-off views of release 1.0's repeat run and of release 1.1's run.
+- :doc:`release` gives the release bars of releases 1.0 and 1.1.
 - :doc:`hold_cells` counts the hold repair cells of release 1.0 by level and path class, with their area and power.
 - :doc:`hold_recovery` takes both levels through the flow again with the hold cell recovery (release 1.1 candidate).
