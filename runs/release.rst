@@ -56,4 +56,5 @@ models within their five-minute bound (``scu_link`` 77 s, ``scu_link_3`` 114 s, 
 ``make model-bad`` failed both broken models as it must. Every command that the README names exists as a make target
 (``make -n`` on each). ``make handoff`` and the own checks ran inside the clean sign-off run, as the README says.
 ``.ci/run`` passed again on a fresh clone of commit 2f88ff9 with an empty ``HOME`` (10 passed, 0 failed), and on one
-of commit 817f611 (10 passed, 0 failed, 9 min 11 s).
+of commit 817f611 (10 passed, 0 failed, 9 min 11 s). For release 1.1 it passed on fresh clones of commits fff9eaf
+and d5643c3, each run with an empty ``HOME`` and only ``PATH`` in the environment (10 passed, 0 failed each).
