@@ -104,3 +104,7 @@ max = 700
 [[goal]]
 figure = "die_area_um2"
 max = 68000
+
+# Power and static IR drop at the slow corner, where the targets are set
+[power]
+corner = "SS"

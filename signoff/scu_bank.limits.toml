@@ -28,8 +28,10 @@ ir_drop_pct = 0.75
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# Each SRAM macro is taken at 3 mW
+# Each SRAM macro is taken at 3 mW, and power and static IR drop are
+# judged at the slow corner, where the targets are set
 [power]
+corner = "SS"
 macro_mw.fakeregfile_128x64 = 3.0
 
 # Outline at RTL freeze, 4 ways: 109.512 x 109.35 um (11,975 um2) at 53%
