@@ -68,7 +68,8 @@ set_input_delay {*}$core -min 0 $control
 set_output_delay {*}$core -max 180 $status
 set_output_delay {*}$core -min 0 $status
 
-# Scan ports are registered on both sides like the others
+# Scan ports reach the bank straight from the top's ports, without the
+# boundary registers of the other ports
 set_input_delay {*}$core -max 250 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 180 [get_ports scan_out*]

@@ -36,7 +36,7 @@ Links
 
 Both links carry 512-bit flits and are credit based. On ingress the SCU gives the router 5 credits. The router must
 register ``ing_credit`` before it uses a credit and launch each flit from a register, which makes the loop 4 cycles and
-leaves one credit spare. A flit sent without a credit is dropped and flagged in STATUS.
+leaves one credit spare. A flit that finds all 5 FIFO entries full is dropped and flagged in STATUS.
 
 On egress the router gives the credits, one ``egr_credit`` pulse for each flit that it can take. The SCU's side of the
 loop is 7 cycles from capturing a pulse to launching the flit, and the whole loop is 10 cycles when the router frees an
@@ -56,10 +56,12 @@ Each link has a ready level from each side, and credits count only while both ar
 4. Raise ``egr_rx_ready`` no later than your first ``egr_credit`` pulse, and send your egress credits.
 
 Count a credit pulse only while both levels of its link are high at your pins. When your side resets, lower both of your
-levels and keep each low for at least 2 cycles. The SCU then takes you to hold no ingress credits and clears its egress
+levels, keep ``ing_tx_ready`` low for at least 2 cycles and ``egr_rx_ready`` low for at least 8, and discard every
+egress flit that arrives meanwhile. The SCU then takes you to hold no ingress credits and clears its egress
 credits, and the link comes up again through the same steps. Flits that the SCU still sends in the 8 cycles after
 ``egr_rx_ready`` falls arrive while your side is in reset and are discarded, so their elements are lost. To avoid that,
-stop ingress traffic, write CTRL.FLUSH and wait for STATUS.STORE_BUSY to read 0 before you reset the egress receiver.
+stop ingress traffic, wait for STATUS.FLUSH_BUSY to read 0, write CTRL.FLUSH and wait for STATUS.STORE_BUSY to read 0
+before you reset the egress receiver.
 
 APB
 ~~~

@@ -232,9 +232,10 @@ which it reads an entry also sets ``ing_credit`` for one cycle. Slots are read i
 Link ready. ``ing_rx_ready`` rises at the fifth ``clk`` edge after ``rst_n`` rises at the pin (two synchronizer
 stages, the registered core reset and two further edges), and falls when the core reset is asserted again. The SCU sends credits only while ``ing_rx_ready`` is high and ``ing_tx_ready``, as captured at its last edge, is
 high. Whenever the captured ``ing_tx_ready`` is low, the SCU takes the router to hold no credits, and owes it one credit
-for each free FIFO entry. While the link is up, it returns owed credits one a cycle. The router must hold no credits and
-send nothing while either level is low, must keep ``ing_tx_ready`` low for at least 2 cycles once it lowers it, and
-counts a credit pulse only while both levels are high at its pins.
+for each free FIFO entry. While the link is up, it returns owed credits one a cycle, the first at the edge after the
+one that captures ``ing_tx_ready`` high, or after ``ing_rx_ready`` rises if that is later. The router must hold no
+credits and send nothing while either level is low, must keep ``ing_tx_ready`` low for at least 2 cycles once it lowers
+it, and counts a credit pulse only while both levels are high at its pins.
 
 Partner timing. The router registers ``ing_credit`` before it uses the credit, and launches the flit from a register.
 A credit pulse set at edge r is registered by the router at edge r+1, the flit is launched at edge r+2 and captured by
@@ -248,16 +249,17 @@ STATUS.ERR_RESERVED_OP. It takes no part in folding, so it neither folds nor sto
 Egress link
 -----------
 
-The SCU holds no egress credits after a core reset. Each captured ``egr_credit`` pulse adds one credit, up to 15. A pulse
-that would make 16 is dropped and sets STATUS.ERR_CREDIT_OVERFLOW. Each egress flit uses one credit. A flit carries one
-to four elements, and the SCU never sends a flit with no valid slot.
+The SCU holds no egress credits after a core reset. Each edge that captures ``egr_credit`` high adds one credit, so a
+level held high adds one a cycle, up to 15. A pulse that would make 16 is dropped and sets STATUS.ERR_CREDIT_OVERFLOW.
+Each egress flit uses one credit. A flit carries one to four elements, and the SCU never sends a flit with no valid
+slot.
 
 Link ready. ``egr_tx_ready`` rises at the same edge as ``ing_rx_ready``, and falls when the core reset is asserted
 again. The SCU counts credit pulses only while ``egr_tx_ready`` is high and the captured ``egr_rx_ready`` is high, and
 clears its credits to zero whenever the captured ``egr_rx_ready`` is low. The router may return its credits once it
 sees ``egr_tx_ready`` high and has raised ``egr_rx_ready`` no later than its first pulse. The SCU may still send the
-flits for which it had credits in the 8 cycles after ``egr_rx_ready`` falls; the router discards what arrives while it is
-in reset.
+flits for which it had credits in the 8 cycles after ``egr_rx_ready`` falls. The router must keep ``egr_rx_ready`` low
+for at least 8 cycles once it lowers it, and discards the flits that arrive meanwhile.
 
 Send grant. The egress packer holds the credits. In each cycle in which it has a credit not yet promised, it sends a
 grant to all four banks and promises that credit. Every bank whose victim queue is not empty sends its head element on
@@ -274,7 +276,10 @@ their elements reach the banks ahead of the flush, and flits captured later wait
 spine then sends a flush marker into each bank queue behind the last element of the covered flits. A bank starts sweeping
 when its marker leaves its input buffer, and evicts every valid entry. STATUS.FLUSH_BUSY reads 1 from the write until
 every covered element has left on egress. A full store of 2,048 entries drains in at most 700 cycles while egress credits
-are returned without delay. Writing CTRL.FLUSH while a flush is busy has no effect.
+are returned without delay, counted from the ``pclk`` edge that samples the write's setup phase to the last egress
+flit. Writing CTRL.FLUSH while a flush is busy has no effect. FLUSH_BUSY and STORE_BUSY fall at the second edge after
+the last element that they wait for leaves on egress. In an idle unit a flush of an empty store ends within 16 cycles
+of the write.
 
 Age
 ---
@@ -343,6 +348,8 @@ Each set has a tree of three pseudo-LRU bits, which point to the way to replace:
    * - 2
      - way 2
      - way 3
+
+At 2 ways each set has one bit, which names the way to replace, and every element sets it to the other way.
 
 Every element that reaches a bank updates the bits of its set once, in bank order, whether it folds, allocates a free
 way, replaces the pseudo-LRU way or replaces its own entry on an op mismatch. It sets bit 0 and the bit below it on its
@@ -430,12 +437,13 @@ bits, wrap at 2^32, and are cleared by the core reset.
      - RO, W1C
      - 0
      - Bit 0 FLUSH_BUSY. Bit 1 STORE_BUSY (an element or entry is anywhere in the unit). Sticky, cleared by writing 1:
-       bit 8 ERR_NO_CREDIT, bit 9 ERR_RESERVED_OP, bit 10 ERR_CREDIT_OVERFLOW
+       bit 8 ERR_NO_CREDIT, bit 9 ERR_RESERVED_OP, bit 10 ERR_CREDIT_OVERFLOW. An event at the edge of the clearing
+       write leaves its bit set
    * - 0x00C
      - AGE_INTERVAL
      - RW
      - 0
-     - Cycles per age tick, 0 for off
+     - Cycles per age tick, 32 bits, 0 for off
    * - 0x010
      - IN_COUNT
      - RO
@@ -482,8 +490,9 @@ When the store is empty, IN_COUNT equals OUT_COUNT plus FOLD_COUNT.
 Clocks and resets
 -----------------
 
-``clk`` and ``pclk`` are asynchronous. Each reset is asserted asynchronously and released through a two-stage
-synchronizer in each domain that it resets.
+``clk`` and ``pclk`` are asynchronous. Either clock may run slower than its rated period, in any ratio to the other,
+and ``pclk`` may stop between APB accesses while neither reset is held. Each reset is asserted asynchronously and
+released through a two-stage synchronizer in each domain that it resets.
 
 .. list-table::
    :header-rows: 1
@@ -516,8 +525,8 @@ leaves it. The chains, their clock domains and lengths are listed in the impleme
 Partition ``scu_bank``
 ----------------------
 
-Each bank is one hardened partition, with the ports below. All are registered on both sides of the boundary, and all
-use ``clk``.
+Each bank is one hardened partition, with the ports below. All but the scan ports are registered on both sides of the
+boundary, and all use ``clk``.
 
 .. list-table::
    :header-rows: 1

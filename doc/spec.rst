@@ -381,8 +381,10 @@ Registers and counters
 ----------------------
 
 The register map is given in the interface definition (Registers). The registers sit in the control unit at the south
-end of the spine. The counters take the bank event pulses after they are captured beside each bank, so a count lags its
-event by a few cycles, and FOLD_COUNT can add up to three spine folds and four bank folds in one cycle.
+end of the spine. The counters take the bank event pulses after they are captured beside each bank. IN_COUNT,
+DROP_COUNT and the spine's folds count a flit at the third edge after it is read from the FIFO (the edge that sets its
+``ing_credit`` pulse), OUT_COUNT at the second edge after its flit is sent, and bank events at the third edge after the
+bank's pulse. FOLD_COUNT can add up to three spine folds and four bank folds in one cycle.
 STATUS.STORE_BUSY is the OR of the FIFO, the spine stages, the bank queues, the request and eviction registers, each
 bank's ``stat_busy`` and the egress register. A bank registers a request before its ``stat_busy`` can show it, so the
 spine counts a request that it has sent as busy until the bank's level has had time to come back.
@@ -760,19 +762,20 @@ Throughput
      - a sweep op takes a cycle after waiting 64
 
 With evenly spread keys the unit takes four elements a cycle. With uniformly random keys a queue model of 8-entry bank
-queues taking up to four writes a cycle gave 3.5 elements a cycle, against at least 3 required. That model leaves out
+queues taking up to four writes a cycle gave 3.5 elements a cycle, against at least 3 required. Both rates hold while
+the store fills and once it is full. That model leaves out
 the fold and the ingress credit loop and is optimistic. The testbench measures both rates on ingress over a steady
 window, after the pipeline has filled, with AGE_INTERVAL at 0 and 15 egress credits.
 
 Flush time
 ~~~~~~~~~~
 
-A full store of 2,048 entries empties at four entries a cycle, one from each bank, in 512 cycles, against 700. The
-register write's crossing into the core domain, the markers' way through the spine, the pipeline drain before the first
+A full store of 2,048 entries empties at four entries a cycle, one from each bank, in 512 cycles, against 700 counted
+from the ``pclk`` edge that samples the write's setup phase to the last egress flit. The register write's crossing into the core domain, the markers' way through the spine, the pipeline drain before the first
 sweep op and the eviction path after the last add about 20 cycles. Covered elements waiting in the spine delay
 the markers, by up to 34 cycles when all of them go to one bank (five flits, a full queue and a full input buffer). This
 figure needs at least 10 egress credits and their prompt return. The testbench counts ``flush_cycles`` in ``clk``
-cycles from the edge of the write's APB setup phase to the last egress flit of the flush, so the crossing is included.
+cycles over that span, so the crossing is included.
 
 IR drop
 ~~~~~~~
