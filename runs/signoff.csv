@@ -15,7 +15,7 @@ scu,exceptions,18
 scu,hold_slack_ns,0.009298
 scu,max_delays_ns,0.941
 scu,period_ns,0.941
-scu,power_mw,232.713
+scu,power_mw,227.73
 scu,setup_slack_ns,0.015807
 scu,synth_cells,33317
 scu,timed_endpoints,40720
@@ -35,7 +35,7 @@ scu_bank,excepted_endpoints,0
 scu_bank,exceptions,2
 scu_bank,hold_slack_ns,0.00787
 scu_bank,period_ns,0.941
-scu_bank,power_mw,54.6815
+scu_bank,power_mw,53.903
 scu_bank,setup_slack_ns,0.017809
 scu_bank,synth_cells,25552
 scu_bank,timed_endpoints,22844
