@@ -2,11 +2,12 @@ Archerfish-SCU floorplan note
 =============================
 
 The unit is a rectangle of 289.224 by 234.63 um with a vertical spine in the middle and two copies of the combining
-bank on each side. The figures below are from the routed layouts of the clean ``make signoff`` run at commit c53582a
-and of its repeat at commit 817f611, which made the same databases byte for byte, recorded in runs/ (the clean sign-off
-run).
+bank on each side. The figures below are release 1.1's, from the routed layouts of its clean ``make signoff`` run at
+commit fff9eaf (the clean sign-off run in runs/). A later run on the same flow inputs made those databases again,
+byte for byte, and judged power and static IR drop at the slow corner. The clock latencies and the IR drop are read
+from its databases (the power corner record in runs/).
 
-.. image:: ../runs/images/signoff_top_final.png
+.. image:: ../runs/images/hold_top_eco.png
    :width: 400
 
 .. list-table::
@@ -46,21 +47,21 @@ run).
      - Bank
      - Top
    * - Utilization
-     - 52.6% placed, 59.8% routed
-     - spine cells 6,176 um2 placed, 7,161 um2 routed (44.3% of the spine)
+     - 52.6% placed, 56.2% routed
+     - spine cells 6,175 um2 placed, 7,213 um2 routed (44.6% of the spine)
    * - Clock latency at the slow corner, late
-     - registers and macros 312.5 to 363.6 ps after the bank's clock pin (span 51.1 ps)
-     - spine registers 449.6 to 538.0 ps after the clock pin (span 88.5 ps), behind 4 delay buffers
+     - registers and macros 312.9 to 367.3 ps after the bank's clock pin (span 54.4 ps)
+     - spine registers 456.6 to 534.0 ps (span 77.4 ps) after the clock pin, behind 4 delay buffers and the ECO's BUFx2
    * - Clock latency at the fast corner, early
-     - 166.0 to 202.9 ps (span 36.9 ps)
-     - 230.6 to 293.5 ps (span 62.8 ps)
+     - 165.8 to 205.6 ps (span 39.7 ps)
+     - 236.2 to 286.9 ps (span 50.7 ps)
    * - Across the unit, flat
-     - every register and macro clock pin within 93.1 ps at the slow corner, each register group within 21.4 ps of its
-       bank's input registers
+     - every register and macro clock pin within 92.2 ps at the slow corner, each register group within
+       13.3 ps of its bank's input registers
      -
-   * - Hold buffers inserted
-     - 5,179 (20 ps margin)
-     - 2,264
-   * - Static IR drop per rail
-     - 0.31% VDD, 0.31% VSS (at most 0.75%)
-     - 1.41% VDD, 1.37% VSS (at most 1.75%), 1.72% with the bank's against 2.5%
+   * - Hold cells inserted
+     - 488 (10 ps margin)
+     - 4,124 (15 ps margin, then 10 ps in the ECO)
+   * - Static IR drop per rail at the slow corner
+     - 0.39% VDD, 0.38% VSS (at most 0.75%)
+     - 1.70% VDD, 1.65% VSS (at most 1.75%), 2.09% with the bank's against 2.5%

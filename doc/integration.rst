@@ -295,9 +295,10 @@ are among the failures.
 Measured figures
 ----------------
 
-These figures come from the clean ``make signoff`` run at commit c53582a and its repeat at commit 817f611, which made
-the same databases byte for byte: the routed bank, the top on its views, their sign-off runs, flat timing and the own
-checks, recorded in runs/ (the clean sign-off run).
+These figures are release 1.1's, from its clean ``make signoff`` run at commit fff9eaf: the routed bank, the top on
+its views, their sign-off runs, flat timing and the own checks (the clean sign-off run in runs/). A later run on the
+same flow inputs made the same databases again, byte for byte, and judged power and static IR drop at the slow corner.
+The clock latencies and the IR drop are read from its databases (the power corner record in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -307,25 +308,27 @@ checks, recorded in runs/ (the clean sign-off run).
    * - Outline
      - 289.224 x 234.63 um (67,861 um2), core 66,611 um2
    * - Cell count and area
-     - spine 40,574 cells with taps after routing (7,161 um2), each bank 32,361 cells with taps (4,630 um2) and eight
-       macros
+     - spine 39,696 standard cells after its ECO, taps and fill left out (7,126 um2), each bank 26,563 (4,150 um2)
+       and eight macros
    * - ``clk`` latency at the slow corner
-     - spine registers 449.6 to 538.0 ps after the pin (top's own report), the bank's registers 312.5 to 363.6 ps
-       after the bank's clock pin (bank's own report); in flat timing every register and macro clock pin lies within
-       a span of 93.1 ps, and each register group within 21.4 ps of its bank's input registers
+     - spine registers 456.6 to 534.0 ps, mean 496.7 ps, after the pin (top's own report), the bank's registers 312.9
+       to 367.3 ps, mean 327.1 ps, after the bank's clock pin (bank's own report). In flat timing every register and
+       macro clock pin lies within a span of 92.2 ps, and each register group within 13.3 ps of its bank's input
+       registers
    * - ``clk`` latency at the fast corner
-     - spine registers 230.6 to 293.5 ps after the pin, bank registers 166.0 to 202.9 ps after the bank's pin
+     - spine registers 236.2 to 286.9 ps, mean 262.8 ps, after the pin, bank registers 165.8 to 205.6 ps, mean
+       175.8 ps, after the bank's pin
    * - Setup and hold slack
-     - top setup +24.5 ps, functional hold +5.0 ps and shift hold +3.1 ps in sign-off, bank setup +8.9 ps and hold
-       +11.6 ps, flat setup +8.9 ps and flat hold +5.0 ps at the fast corner (see the clean sign-off run)
+     - top setup +15.8 ps, hold +10.7 ps at FF in both modes and +9.3 ps at SS in sign-off, bank setup +17.8 ps and
+       hold +7.9 ps at FF, flat setup +17.8 ps and flat hold +6.8 ps at the fast corner (see the clean sign-off run)
    * - Scan chains
      - 25 chains: 16 through the banks, 8 on ``clk`` in the spine, one on ``pclk``, 30,923 flops, the longest chain 1,332; ``make check-scan`` shifts through every chain of the final
        netlists
    * - Full-load and idle power
-     - standard cells 69.63 mW at full load and 8.10 mW idle (11.63%) at the slow corner, 81.76 and 6.27 mW
-       (7.67%) at the typical corner, from the workload run on both final netlists with their parasitics
+     - standard cells 66.60 mW at full load and 7.23 mW idle (10.86%) at the slow corner, 78.29 and 5.57 mW
+       (7.11%) at the typical corner, from the workload run on both final netlists with their parasitics
    * - Static IR drop per rail
-     - bank 0.31% (VDD) and 0.31% (VSS) against 0.75%, top 1.41% (VDD) and 1.37% (VSS) against 1.75%, with each
-       macro at 3 mW and the top fed over every M9 strap
+     - at the slow corner, bank 0.39% (VDD) and 0.38% (VSS) against 0.75%, top 1.70% (VDD) and 1.65% (VSS) against
+       1.75%, with each macro at 3 mW and the top fed over every M9 strap
    * - Throughput, latency and flush time from the testbench
      - 4.000 and 3.387 elements a cycle, 9 cycles, 529 cycles

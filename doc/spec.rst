@@ -780,8 +780,8 @@ cycles over that span, so the crossing is included.
 IR drop
 ~~~~~~~
 
-The static drop limit is 2.5% of the supply on each rail, and the drops of the two levels add. It is shared as 0.75% in
-the bank and 1.75% at the top. Each macro is taken at 3 mW, 24 mW in a bank and 96 mW in the unit, and the macros draw
+The static drop limit is 2.5% of the supply on each rail at the slow corner, and the drops of the two levels add. It
+is shared as 0.75% in the bank and 1.75% at the top. Each macro is taken at 3 mW, 24 mW in a bank and 96 mW in the unit, and the macros draw
 most of a bank's current through the macros' M4 supply pins. The macro power rests on the typical-only model and is an
 estimate.
 
@@ -860,11 +860,11 @@ check of both levels' sign-off runs on the routed layouts of the clean sign-off 
    * - Idle standard-cell power
      - at most 15% of full load
      -
-     - 11.63% at the slow corner, 7.67% at the typical corner (``make check-idle-power`` on the final netlists)
+     - 10.86% at the slow corner, 7.11% at the typical corner (``make check-idle-power`` on the final netlists)
    * - Static IR drop
      - 0.75% bank, 1.75% top
      -
-     - bank 0.31%, top 1.41% (see the clean sign-off run)
+     - bank 0.39%, top 1.70% at the slow corner (see the power corner record)
 
 RTL freeze
 ----------
