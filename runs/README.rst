@@ -317,6 +317,28 @@ uncertainty. Sign-off figures are recorded separately in the run's record. Area 
      - 0
      - 7,213 (spine cells)
      - 39,696 without taps
+   * - power corner run, bank after its ECO
+     - ``scu_bank``, 4 ways
+     - d22cb49 (stages of ``make signoff``)
+     - ECO round 2, GDS, sign-off at the SS power corner (passed)
+     - +17.8
+     - 0
+     - +7.9
+     -
+     - 0
+     - 6,468
+     - 26,563 without taps
+   * - power corner run, top after its ECO
+     - ``scu``, 4-way banks
+     - d22cb49, sign-off at 3c24c0f
+     - ECO, extraction, GDS, flat timing and sign-off at the SS power corner (passed)
+     - +16.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,213 (spine cells)
+     - 39,696 without taps
 
 Records
 -------
@@ -336,3 +358,4 @@ Records
 - :doc:`release` gives the release bars of releases 1.0 and 1.1.
 - :doc:`hold_cells` counts the hold repair cells of release 1.0 by level and path class, with their area and power.
 - :doc:`hold_recovery` takes both levels through the flow again with the hold cell recovery (release 1.1 candidate).
+- :doc:`power_corner` builds release 1.1's databases again and judges power and static IR drop at the slow corner.

@@ -47,6 +47,22 @@ steps were still going (the bank's once its sign-off had passed, the top's once 
 Both levels pass the release bars, and release 1.1 goes on from the clean run's databases. The hand-off views were
 collected by the run's own hand-off step (the hand-off record).
 
+Release 1.1 at the slow power corner
+------------------------------------
+
+The locked limits now judge power and static IR drop at SS. ``signoff run --release`` ran again on the databases of
+the power corner run (the power corner record), which are release 1.1's byte for byte, each level with its own
+``--out``::
+
+   PASS  power        3 of 3 items passed, 1106 s
+   PASS  ir           2 of 2 items passed, 1461 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS scu_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+On the top, ``--release`` ran beside the full sign-off run and was stopped in its DRC (66 of 140 windows), with 26
+checks passed and none failed, so the top's release bars were not judged at SS. The full run on the same database
+passed with the empty pending list (SIGNOFF PASS, 31 passed, the power corner record).
+
 New user's pass
 ---------------
 

@@ -46,7 +46,7 @@ run.
    * - Shift hold on ``scan_in[24]``, -11.7 ps
      - The flow timed every scan input's hold against ``clk``, but the last chain is on ``pclk``
      - The flow's constraints time that input from ``pclk``'s mean arrival
-   * - Top IR drop 1.95% against its 1.75% share
+   * - Top IR drop 1.95% against its 1.75% share (typical corner)
      - The M8 and M9 straps were 21.6 um apart, as sized at 2 ways
      - M8 and M9 at 10.8 um
    * - Clock slew 63 ps at the typical corner on two egress registers
@@ -103,8 +103,8 @@ worst hold path at sign-off is the sweep's aged flag into the input buffer's sca
    SIGNOFF PASS scu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The bank's figures had been recorded from the same database beforehand (``--record``, commit 2c8545a), after its hold
-row was dropped from ``signoff/pending``, so the record check passed here. Static drop is 0.31% on VDD and 0.31% on
-VSS, at a key macro.
+row was dropped from ``signoff/pending``, so the record check passed here. Static drop at the typical corner is 0.31% on VDD
+and 0.31% on VSS, at a key macro.
 
 Top
 ---
@@ -226,7 +226,7 @@ nothing, so the rows were removed (commit 699d54f, together with the flat timing
    * - Hold, shift
      - -11.7 ps on ``scan_in[24]``
      - +3.1 ps at FF (``scan_in[20]`` into ``u_port3``)
-   * - Static IR drop
+   * - Static IR drop, typical corner
      - 1.95% VDD, 1.88% VSS
      - 1.41% VDD, 1.37% VSS (at ``u_bank1`` and ``u_bank3``)
    * - Clock slew, typical corner
@@ -334,7 +334,7 @@ were not compared byte for byte):
 
 - the bank's ECO made the same edits (2 cells added, 1 resized, DRT-1231 on ``u_sweep/aged_q[111]``'s scan-enable pin
   and its nets routed again, no router violation; nothing in round 2), and the bank's sign-off figures are the
-  recorded ones to the last digit (setup +17.809 ps, hold +7.87 ps at FF, 4,150.12 um2, 54.6815 mW);
+  recorded ones to the last digit (setup +17.809 ps, hold +7.87 ps at FF, 4,150.12 um2, 54.6815 mW at the typical corner);
 - the top's detailed route went through the same violation counts as the third top's (22,714, 6,995, 6,636, 504, 51,
   14, 14, 0);
 - the top's ECO priced the same spine delay candidates to the tenth of a ps, picked the BUFx2 (worst margin +9.0 ps)

@@ -152,7 +152,7 @@ Sign-off
      - setup +28.6 ps, functional hold +5.5 ps; shift hold -11.7 ps on ``scan_in[24]`` (open). The scan inputs into the
        banks, 48 ps short at 2 ways, meet hold
    * - ir
-     - 1.95% on VDD and 1.88% on VSS against 1.75%, worst over ``u_bank1`` and ``u_bank3``
+     - 1.95% on VDD and 1.88% on VSS against 1.75% at the typical corner, worst over ``u_bank1`` and ``u_bank3``
    * - clocks
      - 2 of 9,623 clock pins at 63.0 ps of slew at the typical corner, against 60 ps
    * - electrical
